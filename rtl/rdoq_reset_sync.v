@@ -1,0 +1,39 @@
+// ----------------------------------------------------------------------------
+// rdoq_reset_sync.v  Reset catch and synchronous release
+// ----------------------------------------------------------------------------
+module rdoq_reset_sync (
+    input  wire clk,
+    input  wire rst_n_raw,
+    input  wire scan_mode,
+    output wire rst
+);
+
+    reg catch1;
+    reg catch2;
+    reg stage1;
+    reg stage2;
+
+    // Catch stages
+    // These clear asynchronously so that a reset pulse shorter than a clock
+    // period is still seen.  Their outputs are never used directly.
+    always @(posedge clk or negedge rst_n_raw) begin
+        if (!rst_n_raw) begin
+            catch1 <= 1'b0;
+            catch2 <= 1'b0;
+        end else begin
+            catch1 <= 1'b1;
+            catch2 <= catch1;
+        end
+    end
+
+    // Synchronous stages
+    // Assertion and release both reach the logic on a clock edge, so no
+    // running register or port sees a reset edge between clock edges.
+    always @(posedge clk) begin
+        stage1 <= catch2;
+        stage2 <= stage1;
+    end
+
+    assign rst = scan_mode ? !rst_n_raw : !stage2;
+
+endmodule
