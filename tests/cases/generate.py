@@ -1,0 +1,568 @@
+# ==============================================================================
+#  generate.py            Bench vector folders from the reference model
+# ==============================================================================
+"""Usage: python3 tests/cases/generate.py [--check] [RUN ...]
+
+Writes one folder per bench run next to this file (RUN/s0, RUN/s1 for runs
+with several segments), or with --check compares the stored folders with a
+fresh generation. Every file starts with a comment line and is read with
+$readmemh:
+
+  config.hex   3 lines of 8 digits: THRESHOLD, BIT_COST, DIST_SHIFT
+  tables.hex   1622 lines of 4 digits: base words 0..255 (cost 0..3 each),
+               range words 0..127 (cost 0..3 each), end-of-block entries 0..85
+  in.hex       one input beat a line, 33 digits: {first, data[127:0]}
+  out.hex      one level beat a line, 34 digits:
+               {first, last, eob[10:0], rate[23:0], dist[31:0], data[63:0]}
+  counts.hex   2 lines of 8 digits: input beats, output beats
+  blocks.hex   one block a line, 16 digits:
+               [10:0] e after the limit to width * height
+               [21:11] chosen end of block
+               [30:22] input beats of the block (header included)
+               [39:31] output beats of the block
+               [41:40] wcode  [43:42] hcode  [45:44] class  [46] plane
+               [58:48] steps of the block that took the fallback
+               other bits 0
+
+Dropped beats (coef_first = 0 while a header is expected) count in
+counts.hex but belong to no block. The vectors hold for SURVIVORS = 8.
+"""
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+import tempfile
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import rdoq_model as model                                     # noqa: E402
+
+COEF_MAX  = (1 << 17) - 1
+LEVEL_MAX = (1 << 13) - 1
+
+
+# ------------------------------------------------------------------------------
+#  Tables
+# ------------------------------------------------------------------------------
+
+def symbol_costs(probabilities, scale):
+    total = sum(probabilities)
+    return tuple(min(0xFFFF, max(1, round(-math.log2(p / total) * 512 * scale)))
+                 for p in probabilities)
+
+
+def level_probabilities(rng, zero_probability, spread):
+    """Probabilities of base symbols 0, 1, 2 and 3 (three or more)."""
+    p0 = min(0.98, max(0.03, zero_probability + rng.uniform(-0.06, 0.06)))
+    rest = 1.0 - p0
+    weights = [1.0, spread * rng.uniform(0.8, 1.2), spread * spread * rng.uniform(0.7, 1.3)]
+    return [p0] + [rest * w / sum(weights) for w in weights]
+
+
+def range_probabilities(rng, m):
+    p = [0.55 - 0.07 * m, 0.2 + 0.01 * m, 0.1 + 0.01 * m]
+    p = [x * rng.uniform(0.8, 1.2) for x in p]
+    return p + [max(0.03, 1.0 - sum(p))]
+
+
+def base_word(rng, ctx, plane, size_ctx, scale):
+    if ctx == 0:
+        probabilities = level_probabilities(rng, 0.35 + 0.05 * plane, 0.7)
+    elif ctx <= 20:
+        group, m = divmod(ctx - 1, 5)
+        probabilities = level_probabilities(rng, 0.82 + 0.04 * group - 0.17 * m - 0.02 * size_ctx,
+                                            0.35 + 0.1 * m)
+    elif ctx <= 30:
+        line_zero = ctx < 26
+        m = (ctx - 21) % 5
+        probabilities = level_probabilities(rng, 0.75 - 0.15 * m + (0 if line_zero else 0.08),
+                                            0.35 + 0.1 * m)
+    else:
+        probabilities = level_probabilities(rng, 0.5, 0.5)
+    return symbol_costs(probabilities, scale)
+
+
+def random_tables(rng, scale):
+    base = []
+    for address in range(model.BASE_WORDS):
+        plane, size_ctx, ctx = address >> 7, (address >> 5) & 3, address & 31
+        base.append(base_word(rng, ctx, plane, size_ctx, scale))
+
+    range_ = []
+    for address in range(model.RANGE_WORDS):
+        rctx = address & 15
+        m = rctx % 5 if rctx < 15 else 2
+        range_.append(symbol_costs(range_probabilities(rng, m), scale))
+
+    eob = []
+    for plane in range(2):
+        classes = [math.exp(-0.35 * abs(cls - 3 - plane)) * rng.uniform(0.7, 1.3) for cls in range(11)]
+        eob += list(symbol_costs(classes, scale))
+    for plane in range(2):
+        for ectx in range(4):
+            eob += list(symbol_costs([rng.uniform(0.55, 0.8), rng.uniform(0.12, 0.25),
+                                      rng.uniform(0.06, 0.2)], scale))
+    for plane in range(2):
+        for group in range(3):
+            eob += list(symbol_costs(range_probabilities(rng, 1 + group), scale))
+    skip = [[rng.uniform(0.2, 0.8) for size_ctx in range(4)] for plane in range(2)]
+    for plane in range(2):
+        eob += [symbol_costs([p, 1 - p], scale)[0] for p in skip[plane]]
+    for plane in range(2):
+        eob += [symbol_costs([p, 1 - p], scale)[1] for p in skip[plane]]
+    return model.Tables(base, range_, eob)
+
+
+def saturating_tables(rng):
+    """Costs near 16 bits, so that rates and path costs saturate."""
+    base   = [tuple(rng.randint(0xC000, 0xFFFF) for s in range(4)) for i in range(model.BASE_WORDS)]
+    range_ = [tuple(rng.randint(0xC000, 0xFFFF) for s in range(4)) for i in range(model.RANGE_WORDS)]
+    eob    = [0xFFFF if rng.random() < 0.5 else rng.randint(0x8000, 0xFFFF)
+              for j in range(model.EOB_ENTRIES)]
+    return model.Tables(base, range_, eob)
+
+
+def realistic_config(rng, typical_step, scale, threshold_bits):
+    """Bit cost, distortion shift and threshold balanced against a typical step."""
+    bit_cost = round(512 * scale)
+    ratio = 0.12 * typical_step * typical_step / bit_cost
+    shift = min(15, max(0, round(math.log2(ratio))))
+    return model.Config(threshold  = min(model.MAX20, round(threshold_bits * bit_cost)),
+                        bit_cost   = bit_cost,
+                        dist_shift = shift)
+
+
+# ------------------------------------------------------------------------------
+#  Blocks
+# ------------------------------------------------------------------------------
+
+SIZES = [(w, h) for w in range(4) for h in range(4)]
+SIZE_WEIGHTS = {0: 10, 1: 7, 2: 4, 3: 2}                       # by larger side
+
+
+def quantize(coef, step):
+    level = (2 * abs(coef) + step) // (2 * step)
+    level = min(level, LEVEL_MAX)
+    return -level if coef < 0 else level
+
+
+def coefficient_for(rng, level, step):
+    """A coefficient that rounds to |level| at this step, with the level's sign."""
+    magnitude = abs(level)
+    low  = max(0, magnitude * step - step // 2)
+    high = magnitude * step + (step - 1) // 2
+    if magnitude == 0:
+        high = (step - 1) // 2
+    value = min(COEF_MAX, rng.randint(low, high))
+    if level < 0 or (level == 0 and rng.random() < 0.5):
+        value = -value
+    return value
+
+
+def realistic_end(rng, area):
+    draw = rng.random()
+    if draw < 0.25:
+        return rng.randint(1, max(1, area // 16))
+    if draw < 0.75:
+        return 1 + int(area * 0.5 * rng.random() ** 2)
+    return rng.randint(1, area)
+
+
+def realistic_levels(rng, e, step, big=0.004):
+    """Initial level magnitudes, dense near DC, with a nonzero last position."""
+    magnitudes = []
+    for p in range(e):
+        closeness = 1.0 - p / max(e, 1)
+        if p == e - 1:
+            magnitude = 1 if rng.random() < 0.7 else rng.randint(2, 3)
+        elif rng.random() < 0.12 + 0.8 * closeness ** 1.5:
+            magnitude = 1
+            while rng.random() < 0.25 + 0.45 * closeness and magnitude < 40:
+                magnitude += 1
+            if rng.random() < big:
+                magnitude = rng.randint(40, 2000)
+        else:
+            magnitude = 0
+        magnitudes.append(min(magnitude, LEVEL_MAX, COEF_MAX // step))
+    return magnitudes
+
+
+def make_block(rng, wcode, hcode, tx_class, plane, e=None, step=None, magnitudes=None,
+               dc_step=None, reserved=0, junk=True):
+    area = (4 << wcode) * (4 << hcode)
+    if e is None:
+        e = realistic_end(rng, area)
+    if step is None:
+        step = rng.randint(24, 400)
+    if dc_step is None:
+        dc_step = max(4, round(step * rng.uniform(0.6, 1.0)))
+    header = model.Header(wcode, hcode, tx_class, plane, e, dc_step, step, reserved)
+    end = header.end
+    if magnitudes is None:
+        magnitudes = realistic_levels(rng, end, step)
+
+    coefs, initial = [], []
+    for p in range(end):
+        this_step = dc_step if p == 0 else step
+        magnitude = min(magnitudes[p], COEF_MAX // this_step)
+        if p == end - 1:
+            magnitude = max(magnitude, 1)
+        sign = -1 if rng.random() < 0.5 else 1
+        coef = coefficient_for(rng, sign * magnitude, this_step)
+        coefs.append(coef)
+        initial.append(quantize(coef, this_step))
+
+    padding = []
+    if junk:
+        padding = [(rng.randint(-COEF_MAX - 1, COEF_MAX), rng.randint(-LEVEL_MAX - 1, LEVEL_MAX))
+                   for _ in range(4 * header.groups - end)]
+    return model.Block(header, coefs, initial, padding)
+
+
+def random_shape(rng):
+    weights = [SIZE_WEIGHTS[max(w, h)] for w, h in SIZES]
+    wcode, hcode = rng.choices(SIZES, weights)[0]
+    tx_class = rng.choices([0, 1, 2, 3], [75, 10, 10, 5])[0]
+    plane = 1 if rng.random() < 0.35 else 0
+    return wcode, hcode, tx_class, plane
+
+
+def mixed_blocks(rng, positions, step_range):
+    """Blocks of random shape until the sum of e + 2 reaches positions."""
+    blocks, total = [], 0
+    while total < positions:
+        wcode, hcode, tx_class, plane = random_shape(rng)
+        e = 0 if rng.random() < 0.02 else None
+        block = make_block(rng, wcode, hcode, tx_class, plane, e=e, step=rng.randint(*step_range))
+        blocks.append(block)
+        total += block.header.end + 2
+    return blocks
+
+
+def full_block(rng, plane=0, step=None):
+    return make_block(rng, 3, 3, 0, plane, e=1024, step=step)
+
+
+def result_of(block, segment):
+    return model.run_block(block, segment.tables, segment.config)
+
+
+# ------------------------------------------------------------------------------
+#  Segments
+# ------------------------------------------------------------------------------
+
+class Segment:
+    def __init__(self, config, tables):
+        self.config = config
+        self.tables = tables
+        self.stream = []               # blocks and raw (first, data) beats
+
+    def add(self, *items):
+        self.stream.extend(items)
+
+
+def realistic_segment(rng, typical_step=None, threshold_bits=None):
+    typical_step   = typical_step or rng.randint(48, 240)
+    scale          = rng.uniform(0.6, 1.6)
+    threshold_bits = threshold_bits or rng.uniform(8, 14)
+    return Segment(realistic_config(rng, typical_step, scale, threshold_bits),
+                   random_tables(rng, scale))
+
+
+def typical_range(segment):
+    step = round(math.sqrt(segment.config.bit_cost * (2 ** segment.config.dist_shift) / 0.12))
+    return max(4, step // 2), step * 2
+
+
+# ------------------------------------------------------------------------------
+#  Runs
+# ------------------------------------------------------------------------------
+
+def run_workload(rng):
+    segment = realistic_segment(rng)
+    steps = typical_range(segment)
+    segment.add(full_block(rng, step=rng.randint(*steps)))
+    segment.add(*mixed_blocks(rng, 15500, steps))
+    segment.add(full_block(rng, plane=1, step=rng.randint(*steps)))
+    segment.add(*mixed_blocks(rng, 15500, steps))
+    return [segment]
+
+
+def run_latency(rng):
+    segment = realistic_segment(rng)
+    steps = typical_range(segment)
+    segment.add(full_block(rng, step=rng.randint(*steps)),
+                full_block(rng, step=rng.randint(*steps)),
+                make_block(rng, 0, 0, 0, 0, e=8, step=rng.randint(*steps)),
+                full_block(rng, step=rng.randint(*steps)))
+    return [segment]
+
+
+def short_block_ending_low(rng, segment, steps):
+    """A block with e = 5 whose chosen end of block is 4 or less."""
+    while True:
+        wcode, hcode, tx_class, plane = random_shape(rng)
+        step = rng.randint(*steps)
+        magnitudes = [rng.randint(0, 3) for p in range(4)] + [1]
+        block = make_block(rng, wcode, hcode, tx_class, plane, e=5, step=step,
+                           magnitudes=magnitudes)
+        block.coefs[4] = (1 if block.coefs[4] > 0 else -1) * (step // 2 + rng.randint(0, step // 10))
+        block.initial[4] = quantize(block.coefs[4], step)
+        if block.initial[4] != 0 and result_of(block, segment).eob <= 4:
+            return block
+
+
+def run_long_short(rng):
+    segment = realistic_segment(rng)
+    steps = typical_range(segment)
+    segment.add(make_block(rng, 3, 3, 0, 0, e=400, step=rng.randint(*steps)))
+    segment.add(*[make_block(rng, 0, 0, rng.choice([0, 1, 2]), rng.randint(0, 1), e=10,
+                             step=rng.randint(*steps)) for _ in range(20)])
+    segment.add(full_block(rng, step=rng.randint(*steps)))
+    for _ in range(90):
+        wcode, hcode, tx_class, plane = random_shape(rng)
+        segment.add(make_block(rng, wcode, hcode, tx_class, plane, e=1, step=rng.randint(*steps)))
+    segment.add(full_block(rng, plane=1, step=rng.randint(*steps)))
+    segment.add(*[short_block_ending_low(rng, segment, steps) for _ in range(40)])
+    return [segment]
+
+
+def run_zero_branch(rng):
+    segment = realistic_segment(rng)
+    steps = typical_range(segment)
+    shapes = [(0, 0, 0), (1, 1, 0), (2, 2, 0), (3, 3, 0), (1, 0, 1), (0, 2, 2), (3, 1, 0), (2, 3, 1)]
+    for n in range(24):
+        wcode, hcode, tx_class = shapes[n % len(shapes)]
+        area = (4 << wcode) * (4 << hcode)
+        run = rng.randint(3, min(10, area))
+        e = rng.randint(run, min(area, run + 60))
+        step = rng.randint(*steps)
+        magnitudes = realistic_levels(rng, e, step)
+        for p in range(e - run, e):
+            magnitudes[p] = 1 if rng.random() < 0.6 or n % 4 == 0 else 2
+        block = make_block(rng, wcode, hcode, tx_class, n % 2, e=e, step=step, magnitudes=magnitudes)
+        for p in range(max(1, e - run), e):
+            # near the rounding boundary, so zero and nonzero paths stay close
+            magnitude = abs(block.initial[p])
+            sign = -1 if block.coefs[p] < 0 else 1
+            block.coefs[p] = sign * (magnitude * step - step // 2 + rng.randint(0, step // 4))
+            block.initial[p] = quantize(block.coefs[p], step)
+        segment.add(block)
+    return [segment]
+
+
+def extreme_block(rng, wcode, hcode, tx_class, plane, e, level_choices, step, dc_step=None):
+    """Levels and coefficients at the ends of their ranges, unrelated to a quantizer."""
+    header = model.Header(wcode, hcode, tx_class, plane, e, dc_step or step, step,
+                          rng.getrandbits(78))
+    end = header.end
+    initial = [rng.choice(level_choices) for _ in range(end)]
+    coefs = [rng.choice([COEF_MAX, -COEF_MAX, -COEF_MAX - 1, 0, rng.randint(-COEF_MAX, COEF_MAX)])
+             for _ in range(end)]
+    padding = [(rng.randint(-COEF_MAX - 1, COEF_MAX), rng.randint(-LEVEL_MAX - 1, LEVEL_MAX))
+               for _ in range(4 * header.groups - end)]
+    return model.Block(header, coefs, initial, padding)
+
+
+def run_edges(rng):
+    # s0: DIST_SHIFT 0, ends of block 0..4, limits of every header field
+    first = realistic_segment(rng, typical_step=1)
+    first.config.dist_shift = 0
+    steps = (4, 48)
+    first.add((0, rng.getrandbits(128)), (0, 0))
+    for e in range(5):
+        for wcode, hcode, tx_class in [(0, 0, 0), (3, 3, 1), (1, 2, 2), (2, 0, 3)]:
+            first.add(make_block(rng, wcode, hcode, tx_class, e % 2, e=e, step=rng.randint(*steps),
+                                 reserved=rng.getrandbits(78)))
+    first.add(make_block(rng, 3, 3, 3, 0, e=1024, step=rng.randint(*steps)))
+    first.add(make_block(rng, 0, 0, 0, 1, e=2047, step=rng.randint(*steps)))
+    first.add(make_block(rng, 1, 1, 1, 0, e=100, step=rng.randint(*steps)))
+    first.add(make_block(rng, 3, 3, 2, 1, e=1025, step=rng.randint(*steps)))
+    first.add(make_block(rng, 3, 0, 0, 0, e=129, step=rng.randint(*steps)))
+    first.add((0, rng.getrandbits(128)))
+    first.add(extreme_block(rng, 0, 0, 0, 0, 16, [LEVEL_MAX, -LEVEL_MAX - 1], 0xFFFF))
+    first.add(extreme_block(rng, 1, 1, 0, 1, 64, [LEVEL_MAX, -LEVEL_MAX - 1, 1, -1, 2, 0], 0xFFFF, 1))
+    first.add(extreme_block(rng, 2, 1, 3, 0, 90, [LEVEL_MAX, -LEVEL_MAX - 1, 15, -16, 3, 0], 1, 0xFFFF))
+    first.add(extreme_block(rng, 3, 3, 1, 1, 700, [-1, 1, 0, 0, 2, 14, 15, 29, -30], 16, 16))
+    large = make_block(rng, 3, 3, 0, 0, e=1024, step=rng.randint(*steps))
+    violation = model.input_beats(large)
+    violation[5] = (1, violation[5][1])                       # coefficient beat flagged as a header
+    first.add(*violation)
+
+    # s1: DIST_SHIFT 15, BIT_COST and costs at their maximum, T at its maximum
+    second = Segment(model.Config(model.MAX20, 0xFFFF, 15), saturating_tables(rng))
+    second.add(extreme_block(rng, 3, 3, 0, 0, 1024, [LEVEL_MAX, -LEVEL_MAX - 1, 40, -41, 3], 1))
+    second.add(extreme_block(rng, 3, 3, 2, 1, 1024, [1, -1, 2, 0], 0xFFFF, 0xFFFF))
+    second.add(extreme_block(rng, 2, 2, 3, 0, 256, [LEVEL_MAX, -LEVEL_MAX - 1, 0], 0xFFFF, 0))
+    second.add(extreme_block(rng, 0, 1, 1, 1, 2047, [LEVEL_MAX, 0, 1], 0, 0))
+    for e in range(5):
+        second.add(make_block(rng, e % 4, 3 - e % 4, e % 4, e % 2, e=e, step=0xFFFF, dc_step=0xFFFF))
+    second.add(make_block(rng, 3, 3, 0, 1, e=1024, step=rng.randint(200, 2000)))
+    return [first, second]
+
+
+def run_thresholds(rng):
+    segments = []
+    for threshold in (0, model.MAX20):
+        segment = realistic_segment(rng)
+        segment.config.threshold = threshold
+        steps = typical_range(segment)
+        segment.add(full_block(rng, step=rng.randint(*steps)))
+        segment.add(*mixed_blocks(rng, 1500, steps))
+        segments.append(segment)
+    return segments
+
+
+def run_classes(rng):
+    segment = realistic_segment(rng)
+    steps = typical_range(segment)
+    n = 0
+    for tx_class in range(3):
+        for wcode in range(4):
+            for hcode in range(4):
+                area = (4 << wcode) * (4 << hcode)
+                e = rng.randint(1, area) if area <= 64 else rng.randint(area // 16, area // 3)
+                segment.add(make_block(rng, wcode, hcode, tx_class, n % 2, e=e,
+                                       step=rng.randint(*steps)))
+                n += 1
+    return [segment]
+
+
+def run_mix(positions):
+    def run(rng):
+        segment = realistic_segment(rng)
+        segment.add(*mixed_blocks(rng, positions, typical_range(segment)))
+        return [segment]
+    return run
+
+
+def run_reset(rng):
+    first = realistic_segment(rng)
+    steps = typical_range(first)
+    first.add(full_block(rng, step=rng.randint(*steps)))
+    first.add(*mixed_blocks(rng, 800, steps))
+    second = Segment(first.config, first.tables)
+    second.add(*mixed_blocks(rng, 600, steps))
+    second.add(full_block(rng, step=rng.randint(*steps)))
+    return [first, second]
+
+
+RUNS = {
+    "workload":     (101, run_workload),
+    "latency":      (102, run_latency),
+    "long_short":   (103, run_long_short),
+    "zero_branch":  (104, run_zero_branch),
+    "edges":        (105, run_edges),
+    "thresholds":   (106, run_thresholds),
+    "classes":      (107, run_classes),
+    "backpressure": (108, run_mix(3000)),
+    "ahb":          (109, run_mix(500)),
+    "reset_core":   (110, run_reset),
+    "reset_fab":    (111, run_reset),
+}
+
+
+# ------------------------------------------------------------------------------
+#  Files
+# ------------------------------------------------------------------------------
+
+def block_word(block, result, input_count):
+    header = block.header
+    return (header.end
+            | result.eob << 11
+            | input_count << 22
+            | len(model.output_beats(result)) << 31
+            | header.wcode << 40
+            | header.hcode << 42
+            | header.tx_class << 44
+            | header.plane << 46
+            | result.fallback_steps << 48)
+
+
+def segment_files(segment):
+    """File name to (values, digits) of one segment, with its statistics."""
+    beats, out, blocks = [], [], []
+    positions = 0
+    fallback = 0
+    for item in segment.stream:
+        if isinstance(item, model.Block):
+            beats += model.input_beats(item)
+        else:
+            beats.append(item)
+
+    # framing as the port does it, so dropped and odd beats are modelled too
+    for block in model.parse_stream(beats):
+        result = result_of(block, segment)
+        level_beats = model.output_beats(result)
+        out += level_beats
+        blocks.append(block_word(block, result, 1 + block.header.groups))
+        positions += block.header.end + 2
+        fallback += result.fallback_steps
+
+    files = {
+        "config.hex": (segment.config.lines(), model.WORD_DIGITS),
+        "tables.hex": (segment.tables.lines(), model.TABLE_DIGITS),
+        "in.hex":     ([first << 128 | data for first, data in beats], model.IN_DIGITS),
+        "out.hex":    (out, model.OUT_DIGITS),
+        "counts.hex": ([len(beats), len(out)], model.WORD_DIGITS),
+        "blocks.hex": (blocks, 16),
+    }
+    stats = {"blocks": len(blocks), "positions": positions, "in": len(beats),
+             "out": len(out), "fallback": fallback}
+    return files, stats
+
+
+def write_folder(folder, files):
+    folder.mkdir(parents=True, exist_ok=True)
+    for name, (values, digits) in files.items():
+        model.write_hex(folder / name, values, digits)
+
+
+def generate(names, root):
+    report = []
+    for name in names:
+        seed, build = RUNS[name]
+        segments = build(random.Random(seed))
+        for n, segment in enumerate(segments):
+            folder = root / name if len(segments) == 1 else root / name / f"s{n}"
+            files, stats = segment_files(segment)
+            write_folder(folder, files)
+            report.append((folder.relative_to(root), stats))
+    return report
+
+
+def compare(stored, fresh):
+    differences = []
+    for path in sorted(fresh.rglob("*.hex")):
+        relative = path.relative_to(fresh)
+        old = stored / relative
+        if not old.exists() or old.read_text() != path.read_text():
+            differences.append(str(relative))
+    return differences
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the bench vector folders")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--check", action="store_true", help="compare with the stored folders")
+    args = parser.parse_args(argv)
+
+    if args.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(args.runs, pathlib.Path(scratch))
+            differences = compare(HERE, pathlib.Path(scratch))
+        for relative in differences:
+            print(f"stale: {relative}", file=sys.stderr)
+        return 1 if differences else 0
+
+    for folder, stats in generate(args.runs, HERE):
+        print(f"{str(folder):20} {stats['blocks']:5} blocks {stats['positions']:6} positions "
+              f"{stats['in']:6} in {stats['out']:6} out {stats['fallback']:6} fallback steps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
