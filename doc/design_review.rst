@@ -1,0 +1,174 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Design review findings and their cover
+.. ----------------------------------------------------------------------------
+
+==========================
+Dazaifu-RDOQ design review
+==========================
+
+The architecture was reviewed before any design work, and again after its
+first fixes. Findings R1 to R15 come from the first review and R16 to R21 from
+the second. The table below gives each failing case, its severity, the fix now
+in the specification and the test or run that covers it. Bench runs are named
+by their folder in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Full 32x32 blocks A and B, a short block C, then a full block D. B's
+       traceback reads and D's decision writes share one single-port macro, and
+       B's last level leaves about 2,147 cycles after its last coefficient.
+     - Serious
+     - The two macros form one 512-word ring interleaved by word. The reader
+       alternates macros, and a finished word waits in a write register until
+       its macro is free.
+     - latency
+   * - R2
+     - A 32x32 block with e = 400, then 4x4 blocks with e = 10. With a
+       ping-pong traceback by block the fifth short block waits for the long
+       block's traceback, about 53 cycles lost (231 behind a full block).
+     - Serious
+     - Each block takes 1 + ceil(e/4) consecutive ring words, so several
+       finished blocks wait in the ring.
+     - long_short, workload
+   * - R3
+     - e = 10 with initial level 1 at positions 9 and 8. At position 7 two
+       paths of one parent need a base word, and the all-zero path an
+       end-of-block word, from one single-port table.
+     - Serious
+     - End-of-block costs come from an 86-entry register array read by
+       position. Slot tables serve only base and range contexts.
+     - zero_branch
+   * - R4
+     - A 24-way least-cost tree needs five compare stages, 1,250 to 1,450 ps,
+       against about 720 ps left in the survivor cycle.
+     - Serious
+     - Costs are held relative to the previous best and compared with a
+       constant threshold. The least cost comes from an all-pairs network (276
+       comparators) in parallel with the selection.
+     - placement timing at SS (runs/)
+   * - R5
+     - Accumulated rate and distortion added after the exchange multiplexer
+       end at 1,140 to 1,177 ps against 1,150 ps.
+     - Serious
+     - The sums are formed for every candidate beside the compare and switched
+       with the path.
+     - placement timing at SS (runs/)
+   * - R6
+     - The 49 um east region cannot hold two 33.25 um traceback macros with
+       channels (76.5 um), and the macro area came from Liberty (16,512 um2,
+       not 16,902).
+     - Serious
+     - Regions derived from LEF widths and channels, a 101 um traceback region
+       and a core of about 456 x 114 um, recomputed at first synthesis.
+     - floorplan check in CI
+   * - R7
+     - ``core_rst_n`` falls while a beat transfers. A registered ``coef_ready``
+       stays high and the sender counts a beat that is thrown away, and a table
+       write just before the fabric sees the reset is lost or hangs.
+     - Serious
+     - ``coef_ready`` and ``lvl_valid`` are gated by the synchronized core
+       reset, and the input drops beats until a header. CORE_UP turns every
+       core access, a waiting one included, into ERROR.
+     - reset_core, reset_fab
+   * - R8
+     - The loop's three-input gates are banned in SLVT. Their LVT cells (about
+       60 ps) and the added capacitance (about 15 ps) exceed 25 ps of slack,
+       and the repair goes far beyond 4% of instances.
+     - Serious
+     - Every layout is also timed with the update applied, the baseline keeps
+       the margin this shows, and SLVT goes only where slack needs it.
+     - what-if timing (runs/)
+   * - R9
+     - An 8x8 block with a one-dimensional transform is scanned by diagonals,
+       so scan index 8 lands on the wrong diagonal with the wrong neighbours.
+     - Serious
+     - The header carries the transform class, which sets the scan order and
+       neighbours. One table load covers every size, class and plane type.
+     - classes
+   * - R10
+     - The header does not fit in the first coefficient beat, and e = 0 has no
+       beat.
+     - Minor
+     - A separate header beat, 1 + ceil(e/4) beats a block.
+     - edges
+   * - R11
+     - A short block reaching DC during a long block's traceback overwrites the
+       one final-choice register.
+     - Minor
+     - Each block's final choice is a word of its own in the ring.
+     - long_short
+   * - R12
+     - The zero candidate's distortion at initial level 8,191 exceeds 20 bits,
+       and relative costs wrap.
+     - Minor
+     - Costs saturate, and a saturated cost is above any threshold.
+     - thresholds, edges
+   * - R13
+     - With T = 0 every step falls back and keeps only the children of slots
+       0 to 2, dropping the best path.
+     - Minor
+     - Slot 0 takes the least-cost candidate, so the best path's children come
+       first in the fixed order.
+     - thresholds
+   * - R14
+     - The banned-cell rule picked one cell per kind, while the kit has two
+       inverter, two buffer and two clock-gate families.
+     - Minor
+     - The lowest drive of each family in every Vt is banned.
+     - ECO check
+   * - R15
+     - The loop budget took 60 ps of clock to output, where an LVT scan flop
+       with a loaded output gives about 90 ps at SS.
+     - Minor
+     - 90 ps in the budget, margins 180 and 280 ps.
+     - placement timing at SS (runs/)
+   * - R16
+     - Fixed-order selection drops the cheapest path when more candidates
+       survive than there are slots, and soon keeps only slot 0's
+       descendants.
+     - Serious
+     - Slot 0 takes the least-cost candidate and the other slots the mask in
+       fixed order, with its duplicate left invalid.
+     - model test of that case, thresholds, workload
+   * - R17
+     - Traceback reads stay in one macro across short blocks, so a decision
+       word waiting for that macro would be overwritten.
+     - Serious
+     - A word that has waited two cycles holds the reader for one cycle.
+     - long_short
+   * - R18
+     - After a core reset in the middle of a block, the rest of the block is
+       taken as a header.
+     - Serious
+     - ``coef_first`` marks headers, beats are dropped after a reset until a
+       header, and ``lvl_first`` marks a block's first level beat.
+     - reset_core
+   * - R19
+     - The asynchronous assertion of the core reset reaches running logic
+       unsynchronized.
+     - Serious
+     - Two catch flops, then two synchronous stages. CORE_UP passes two more
+       ``fab_clk`` flops.
+     - reset_core, reset_fab, crossing check
+   * - R20
+     - An AHB-Lite write during or just after a fabric reset can be lost with an
+       OKAY response.
+     - Serious
+     - ``ahb_hreadyout`` is low during the reset, and an address phase seen
+       then is recorded and answered with ERROR.
+     - reset_fab
+   * - R21
+     - With the output ready, the queue of final choices fills and stalls the
+       trellis.
+     - Serious
+     - Each block's final choice is a word in the traceback ring, 1 + ceil(e/4)
+       words a block.
+     - long_short

@@ -1,0 +1,446 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, beat formats and registers of Dazaifu-RDOQ
+.. ----------------------------------------------------------------------------
+
+=======================
+Dazaifu-RDOQ interface
+=======================
+
+1. Ports
+========
+
+The block has two clock domains. The coefficient and level ports run on
+``core_clk`` (800 MHz), and the AHB-Lite slave runs on ``fab_clk`` (400 MHz),
+which is asynchronous to it. The ports are listed below.
+
+==================  ===  =====  ======  ===========================================
+Port                Dir  Width  Clock   Description
+==================  ===  =====  ======  ===========================================
+``core_clk``        in   1              core clock
+``core_rst_n``      in   1      async   core reset, active low
+``fab_clk``         in   1              fabric clock
+``fab_rst_n``       in   1      async   fabric reset, active low
+``coef_valid``      in   1      core    beat valid
+``coef_ready``      out  1      core    beat accepted
+``coef_first``      in   1      core    1 on a header beat, 0 on a coefficient beat
+``coef_data``       in   128    core    header or coefficient beat
+``lvl_valid``       out  1      core    beat valid
+``lvl_ready``       in   1      core    beat accepted
+``lvl_first``       out  1      core    first beat of a block
+``lvl_last``        out  1      core    last beat of a block
+``lvl_data``        out  64     core    four 16-bit signed levels
+``lvl_eob``         out  11     core    chosen end of block E, 0 to 1,024
+``lvl_rate``        out  24     core    total rate of the chosen path, saturating
+``lvl_dist``        out  32     core    total distortion of the chosen path
+``ahb_hsel``        in   1      fabric  slave select
+``ahb_haddr``       in   16     fabric  byte address
+``ahb_htrans``      in   2      fabric  transfer type
+``ahb_hwrite``      in   1      fabric  1 for a write
+``ahb_hsize``       in   3      fabric  transfer size
+``ahb_hwdata``      in   32     fabric  write data
+``ahb_hready``      in   1      fabric  bus HREADY
+``ahb_hrdata``      out  32     fabric  read data
+``ahb_hreadyout``   out  1      fabric  slave ready
+``ahb_hresp``       out  1      fabric  0 OKAY, 1 ERROR
+``scan_en``         in   1              scan shift enable, 0 in function
+``scan_mode``       in   1              test mode, bypasses the reset synchronizers
+``scan_in``         in   16             scan chain inputs
+``scan_out``        out  16             scan chain outputs
+==================  ===  =====  ======  ===========================================
+
+``scan_out`` is tied to 0 in the RTL, and the chains are stitched in the
+layout. In function ``scan_en`` and ``scan_mode`` are 0.
+
+
+2. Coefficient port
+===================
+
+2.1 Header beat
+---------------
+
+A block starts with one header beat (``coef_first`` = 1). Its fields are given
+below. Bits 127 to 50 are ignored.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+1:0      wcode       width w = 4 << wcode (4, 8, 16, 32)
+3:2      hcode       height h = 4 << hcode
+5:4      class       0 two-dimensional, 1 horizontal (row scan), 2 vertical
+                     (column scan), 3 taken as 0
+6        plane       0 luma, 1 chroma
+17:7     e           initial end of block, 0 to 1,024, a value above w*h is
+                     taken as w*h
+33:18    dc_step     dequantizer step at position 0, unsigned
+49:34    ac_step     dequantizer step at every other position, unsigned
+=======  ==========  ==========================================================
+
+2.2 Coefficient beats
+---------------------
+
+The header is followed by G = ceil(e/4) coefficient beats (``coef_first`` = 0),
+in reverse order of groups. Beat j (0 to G-1) holds group g = G-1-j, which is
+scan positions 4g to 4g+3. A block with e = 0 is the header alone. Lane i,
+bits [32i+31:32i], holds position 4g+i as follows.
+
+=======  ==============  ======================================================
+Bits     Field           Meaning
+=======  ==============  ======================================================
+17:0     coefficient     signed
+31:18    initial level   signed, 14 bits
+=======  ==============  ======================================================
+
+Lanes at positions at or above e are ignored.
+
+2.3 Framing
+-----------
+
+After reset the input expects a header. A header is recognised only on a beat
+with ``coef_first`` = 1 while a header is expected. While a header is expected,
+a beat with ``coef_first`` = 0 is accepted and dropped, so the input finds the
+next block after a core reset in the middle of a block. While coefficient beats
+are expected, ``coef_first`` is ignored, and a header sent there is taken as a
+coefficient beat (a protocol violation).
+
+
+3. Level port
+=============
+
+A block leaves as B = max(1, ceil(E/4)) beats, E being the chosen end of block.
+Beat i holds scan positions 4i to 4i+3 in scan order, position 4i+l in lane l,
+bits [16l+15:16l], each a 16-bit signed level. Positions at or above E give 0,
+so a block with E = 0 gives one beat of zeros. The side fields are listed
+below.
+
+==============  ==============================================================
+Signal          Meaning
+==============  ==============================================================
+``lvl_first``   1 on beat 0 of a block
+``lvl_last``    1 on beat B-1 of a block (with ``lvl_first`` when B = 1)
+``lvl_eob``     E, the same on every beat of the block
+``lvl_rate``    total rate of the chosen path, saturating at 2^24 - 1, the
+                same on every beat
+``lvl_dist``    total distortion of the chosen path, the same on every beat
+==============  ==============================================================
+
+Blocks leave in the order in which their headers entered.
+
+
+4. Valid and ready
+==================
+
+Both streams follow the usual valid/ready rules. A beat transfers on a rising
+``core_clk`` edge at which valid and ready are both 1. A source holds valid and
+every data and side field unchanged until the beat transfers. ``coef_ready`` is
+a register output, gated only by the synchronized core reset, and never depends
+on ``coef_valid`` in the same cycle. ``lvl_valid`` and the level fields are
+register outputs in the same way and never depend on ``lvl_ready`` in the same
+cycle.
+
+``coef_ready`` is low in any of these cycles:
+
+* the trellis reads the coefficient buffer macro that the next beat would be
+  written to (decided one cycle ahead),
+* no coefficient buffer is free for the next block,
+* HOLD is seen by the core and a header is expected,
+* the core is in reset.
+
+``lvl_ready`` may stay low for any time. The traceback then stops, the trellis
+stalls once the ring is full, and the input stalls once both buffers are full.
+No beat is lost and no block is reordered. The only case in which ``lvl_valid``
+falls without a transfer is a core reset (section 8.1).
+
+
+5. AHB-Lite slave
+=================
+
+5.1 Transfers and responses
+---------------------------
+
+An address phase is sampled on a rising ``fab_clk`` edge at which
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1. Only word accesses
+(``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) are legal. IDLE and BUSY transfers,
+and cycles without ``ahb_hsel``, get a zero-wait OKAY. An ERROR takes two
+cycles, as AHB-Lite requires. In the first ``ahb_hreadyout`` is 0 and
+``ahb_hresp`` is 1, and in the second both are 1. An ERROR changes nothing.
+``ahb_hrdata`` is valid in the last cycle of an OKAY read and has no meaning at
+other times. The response to each kind of transfer is given below, the first
+matching row applying.
+
+======================================================  =======================
+Transfer                                                Response
+======================================================  =======================
+address phase sampled during a fabric reset             ERROR after the reset
+``ahb_hsize`` not 2, or ``ahb_haddr[1:0]`` not 0        ERROR
+unmapped address                                        ERROR
+write to STATUS or FALLBACK_COUNT                       ERROR
+access that needs the core while CORE_UP = 0            ERROR
+RW* access while the block is not held idle             ERROR
+table or end-of-block access, held idle                 OKAY, up to 16 waits
+any other access                                        OKAY, zero wait
+======================================================  =======================
+
+The accesses that need the core are those to the RW* registers, the tables,
+the end-of-block array and FALLBACK_COUNT. The block is held idle when
+STATUS.IDLE = 1, which implies CTRL.HOLD = 1.
+
+A table or end-of-block access crosses to the core by a four-phase request and
+acknowledge handshake through two-flop synchronizers, and its data phase waits
+with ``ahb_hreadyout`` low until the core answers. The waits include the return
+to zero of the previous handshake. A new request is raised only once the
+acknowledge of the previous one has fallen.
+
+5.2 Address map
+---------------
+
+The registers and tables are mapped as listed below. Every other address is
+unmapped. Access RW* means read and write, accepted only while the block is
+held idle.
+
+===============  ===================  ======  =====  ===========================
+Address          Name                 Access  Reset  Content
+===============  ===================  ======  =====  ===========================
+0x0000           CTRL                 RW      0      control
+0x0004           STATUS               RO      0      status
+0x0008           THRESHOLD            RW*     0      survivor threshold T
+0x000C           BIT_COST             RW*     0      cost of one literal bit
+0x0010           DIST_SHIFT           RW*     0      distortion scale
+0x0014           FALLBACK_COUNT       RO      0      steps that took the fallback
+0x1000 + 8i      BASE_LO[i]           RW*     none   base word i, costs 0 and 1
+0x1004 + 8i      BASE_HI[i]           RW*     none   base word i, costs 2 and 3
+0x1800 + 8i      RANGE_LO[i]          RW*     none   range word i, costs 0 and 1
+0x1804 + 8i      RANGE_HI[i]          RW*     none   range word i, costs 2 and 3
+0x1C00 + 4j      EOB[j]               RW*     none   end-of-block array entry j
+===============  ===================  ======  =====  ===========================
+
+The index i runs from 0 to 255 for the base table (up to 0x17FC) and from 0 to
+127 for the range table (up to 0x1BFC). The index j runs from 0 to 85 (up to
+0x1D54). The word and index layouts are those of the specification
+(``doc/spec.rst``, sections 5.2 and 5.3).
+
+5.3 Register fields
+-------------------
+
+The fields of every register are given below. Reserved bits read 0, and writes
+to them are ignored.
+
+==================  ======  ====================================================
+Register            Bits    Field
+==================  ======  ====================================================
+CTRL                0       HOLD: stop taking new blocks
+STATUS              0       IDLE: HOLD = 1, seen by the core, no block in flight
+STATUS              1       CORE_UP: the core is out of reset
+THRESHOLD           19:0    T
+BIT_COST            15:0    cost of one literal bit
+DIST_SHIFT          3:0     right shift of the squared error
+FALLBACK_COUNT      31:0    steps that took the fallback since the core reset,
+                            modulo 2^32
+BASE_LO, RANGE_LO   15:0    cost[0]
+BASE_LO, RANGE_LO   31:16   cost[1]
+BASE_HI, RANGE_HI   15:0    cost[2]
+BASE_HI, RANGE_HI   31:16   cost[3]
+EOB                 15:0    entry j
+==================  ======  ====================================================
+
+A block is in flight from the transfer of its header until the transfer of its
+last level beat. While HOLD is seen, the core takes no new header. Blocks whose
+header was taken run to the end, and their remaining coefficient beats must
+still be sent. IDLE rises within 8 ``fab_clk`` cycles after the last such block
+has left, or after HOLD is set when nothing is in flight. IDLE reads 0 while
+HOLD is 0 and has no meaning while CORE_UP is 0.
+
+After a write that clears HOLD, HOLD must not be set again for 8 ``fab_clk``
+cycles. The core needs that time to see HOLD low, copy the configuration and
+report that it is no longer idle. A shorter low pulse may be missed by the core
+or may leave IDLE reading 1 from the previous hold.
+
+THRESHOLD, BIT_COST and DIST_SHIFT are copied into the core when the core sees
+HOLD fall. Until the first such copy after power-up the core's configuration is
+unknown, and the tables and the end-of-block array have no reset either. The
+block must therefore be held, loaded and released once before the first block
+is sent.
+
+A write to BASE_LO or RANGE_LO is held in one fabric register, LO_HOLD. A write
+to BASE_HI[i] or RANGE_HI[i] stores LO_HOLD and its own data together as word i
+in every survivor's copy of that table. LO_HOLD is shared by both tables and
+does not depend on the index, so the LO half of a word is written just before
+its HI half. A read of a LO or HI address returns that half of slot 0's copy,
+and all copies are equal.
+
+FALLBACK_COUNT reads a fabric copy of the core's counter, taken in every cycle
+in which the block is held idle. While the block runs it returns the count as
+it stood when the block was last held idle.
+
+5.4 Loading sequence
+--------------------
+
+Tables and configuration are loaded as follows:
+
+1. Write CTRL.HOLD = 1.
+2. Read STATUS until IDLE = 1.
+3. Write THRESHOLD, BIT_COST, DIST_SHIFT, the table words (each LO before its
+   HI) and the end-of-block entries.
+4. Write CTRL.HOLD = 0. The core copies the configuration and takes blocks
+   again.
+
+
+6. Where requests meet
+======================
+
+Every place where two requests can meet on one resource is listed below with
+its outcome. Where the outcome depends on the order, both orders are legal and
+the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Rate tables, end-of-block array, configuration
+     - AHB-Lite access and block traffic
+     - The access gets ERROR and changes nothing unless the block is held idle.
+       The trellis and the AHB-Lite slave therefore never use them together.
+   * - Coefficient buffer macro
+     - Trellis read and beat write in one cycle
+     - The read goes first and ``coef_ready`` is low in that cycle. No beat is
+       lost.
+   * - Traceback macro
+     - Traceback reader and writer in one cycle
+     - The reader goes first and the word waits in its write register. When a
+       word has waited two cycles, the reader holds for one cycle and the word
+       is written. Only timing changes.
+   * - Traceback ring
+     - New block and words still to be read
+     - A block starts only when its 1 + ceil(e/4) words are free. The trellis
+       and then the input wait.
+   * - HOLD and the coefficient port
+     - HOLD set while a header is on the port
+     - The order is free. The header is either taken, and its block runs to the
+       end before IDLE rises, or it waits until HOLD is cleared.
+   * - HOLD and blocks in flight
+     - HOLD set while blocks are in flight
+     - The blocks finish and leave, and IDLE rises once the last one is out.
+   * - HOLD and RW* accesses
+     - CTRL write clearing HOLD, then an RW* access
+     - The access gets ERROR from the first transfer after the CTRL write.
+   * - HOLD and the configuration copy
+     - CTRL write setting HOLD within 8 cycles of clearing it
+     - Not allowed (section 5.3). With the 8 cycles kept, the core takes its
+       copy while the configuration cannot change.
+   * - HOLD and a core reset
+     - CTRL write clearing HOLD while CORE_UP = 0
+     - The core may miss the fall and keep the configuration it held before
+       the reset. HOLD is cleared only while CORE_UP = 1.
+   * - LO_HOLD
+     - LO writes to either table, then a HI write
+     - The HI write stores the last LO value written, whatever its table or
+       index.
+   * - Core
+     - AHB-Lite access and core reset
+     - ERROR while CORE_UP is 0, a waiting access included (section 8.1).
+   * - Fabric register file
+     - AHB-Lite access and fabric reset
+     - ``ahb_hreadyout`` is low during the reset, and an address phase seen
+       then is answered with ERROR after it (section 8.2).
+   * - FALLBACK_COUNT
+     - Read and core reset
+     - A read that ends within two ``fab_clk`` cycles after ``core_rst_n``
+       falls may return the old count, zero or a mix. Later reads get ERROR
+       until CORE_UP rises.
+
+
+7. Clock domains
+================
+
+The two domains cross only through two-flop synchronizers. HOLD and the request
+go from the fabric to the core, IDLE and the acknowledge from the core to the
+fabric, and CORE_UP from the raw core reset to the fabric. Table data, the
+configuration and the fallback count are held static by these signals while
+they cross. No port of one domain depends on the other clock.
+
+
+8. Resets
+=========
+
+Each domain has its own reset. With ``scan_mode`` at 0, a reset asserts on the second edge of its clock
+after the raw reset falls and releases on the fourth edge after it rises, one
+edge later when the raw reset changes within the setup time of the catch flop.
+A pulse shorter than a clock period is still caught. Either reset may occur at
+any time, alone or with the other, and each then acts as described below.
+
+8.1 Core reset alone
+--------------------
+
+The events of a core reset are listed below in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Time
+     - Event
+   * - ``core_rst_n`` falls
+     - Beats on the first two ``core_clk`` edges after the fall still
+       transfer, and their blocks are discarded with the rest.
+   * - Second ``core_clk`` edge after the fall
+     - The core is in reset. ``coef_ready`` and ``lvl_valid`` are 0, and every
+       block in flight is discarded. A block being sent on the level port stops
+       without ``lvl_last``.
+   * - Second ``fab_clk`` edge after the fall
+     - CORE_UP is 0. An access that needs the core gets ERROR, and one whose
+       data phase is waiting on the handshake ends with ERROR, unless its
+       acknowledge came first. Such a write may or may not have changed its
+       word, which is then written again.
+   * - Fourth ``core_clk`` edge after the rise
+     - The core leaves reset, idle, with its ring and buffers empty. The first
+       beat can transfer on the fifth edge at the earliest.
+   * - Fourth ``fab_clk`` edge after the rise
+     - CORE_UP is 1, and accesses that need the core are served again. IDLE
+       follows HOLD as usual.
+
+After the reset the input drops beats with ``coef_first`` = 0 until a header,
+so a source that was in the middle of a block may finish it or start a new one
+with a header. The receiver drops a block that stopped without ``lvl_last``,
+and the next beat with ``lvl_first`` starts a new block. No beat of a discarded
+block appears after the reset.
+
+The rate tables, the end-of-block array and the core's copy of THRESHOLD,
+BIT_COST and DIST_SHIFT keep their contents. The fallback counter clears. The
+register file, HOLD included, is not touched, so blocks sent after the reset
+run on the configuration held before it.
+
+An access in the first ``fab_clk`` cycle after ``core_rst_n`` rises still sees
+CORE_UP = 0. An access to an RW* register, a table, the end-of-block array or
+FALLBACK_COUNT gets ERROR, and CTRL and STATUS are served with OKAY.
+
+8.2 Fabric reset alone
+----------------------
+
+While the internal fabric reset is asserted, ``ahb_hreadyout`` is 0 and no
+transfer completes. A transfer whose address phase is sampled while the reset
+is asserted, or whose data phase is still open when it asserts, is answered
+with ERROR once the reset ends. It changes no register, and only a table or
+end-of-block write can still change its word (see below). A transfer that completes
+on the edge where the reset asserts is overtaken by the reset.
+
+The register file returns to its reset values, LO_HOLD and the fabric copy of
+FALLBACK_COUNT included. CORE_UP, the tables, the end-of-block array and the
+core's configuration are not touched. The coefficient and level ports go on,
+and blocks in flight finish on the configuration the core holds. If HOLD was 1,
+the reset clears it and the core, seeing it fall, copies the reset values and
+takes blocks again with a threshold, bit cost and shift of 0. A table or
+end-of-block access whose handshake was under way may still be completed by the
+core, so a write may have changed its word although it is answered with ERROR.
+
+An access in the first cycle after the reset ends is served against the reset
+values. An RW* access gets ERROR because HOLD is 0, and CTRL and STATUS are
+served with OKAY. If an ERROR is owed from the reset, it takes the first two
+cycles, and the next address phase is sampled at the end of the second.
+
+8.3 Both resets
+---------------
+
+When both resets overlap, each domain acts as described above, and the order
+in which they end is free. CORE_UP depends only on the core reset.
