@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# synth.tcl  gatesyn script, slow corner netlist of rdoq
+# ----------------------------------------------------------------------------
+
+# Arguments: RTL folder, constraints, netlist, report folder
+lassign $argv rtl_dir sdc_file netlist report_dir
+file mkdir $report_dir
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count 8
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Slow corner. LVT comes first and sets the units (ps, fF); RVT and SLVT are
+# mixed in where they pay, and RVT also holds the port driver of the SDC.
+foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+
+# SRAM macros last: their files are in ns and pF
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x256} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+# Every flop must have a scan twin of the same output, since the flow swaps
+# them in by master: DFFHQNx1..3 -> SDFHx1..3, DFFLQNx1..3 -> SDFLx1..3.
+# DFFASRHQNx1 stays usable for the asynchronous catch flops of the reset
+# synchronizers, which are kept off the chains. Scan flops come later.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF*}
+
+# The fractional drives pack many pins into a small cell and crowd the
+# lower metals
+set_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+# Registers pair one to one with the RTL for the equivalence check, and each
+# stores its RTL value, never the complement
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top rdoq [lsort [glob $rtl_dir/*.v]]
+link_design rdoq
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# SLVT is held to a quarter of the instances. At the default leakage price
+# (0.04) synthesis made 28% of the cells SLVT; at 0.15 it made 11%, with the
+# same estimated slack and 2% fewer cells.
+set_layout_estimate -figures {leak_price 0.15}
+
+synthesize
+
+write_netlist $netlist
+
+report_results                                        > $report_dir/synth_results.txt
+report_cell_usage                                     > $report_dir/synth_cells.txt
+report_design_area                                    > $report_dir/synth_area.txt
+report_checks -path_delay max -group_path_count 20    > $report_dir/synth_paths.txt
+report_estimate                                       > $report_dir/synth_estimate.txt

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tool commands of the implementation flow
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+FLOW_THREADS := 8
+
+# Synthesis: $(call synthesize,RTL folder,SDC,netlist,report folder,log)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+
+# Cells, registers and area of a synthesis: $(call synthesis_summary,report folder)
+synthesis_summary = grep -E "^(cells|registers|area) " $(1)/synth_results.txt
+
+# Place and route, and checks on its databases: $(call pnr,script,log)
+pnr = laypnr -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+
+# Pictures from a DEF: $(call view,script,log)
+view = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
