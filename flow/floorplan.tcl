@@ -1,0 +1,253 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Strip outline, macro columns, rows, taps and pins
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+set block_dir $::env(BLOCK_DIR)
+set stage_dir $block_dir/floorplan
+file mkdir $stage_dir
+
+read_verilog $block_dir/synth/rdoq_synth.v
+link_design rdoq
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Core from the synthesized cell area and the macros' outlines at 48%
+# utilization, four times as wide as high
+set utilization 0.48
+set aspect      4.0
+set core_margin 1.08
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Signals stay below M8 and M9, which carry the power mesh
+set_routing_layers -signal M2-M7
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+          $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Keep-out around every macro: no rows and no cells. Two halos fill the gap
+# between macros that stand back to back or one above the other.
+set halo        2.7
+set back_gap    5.4
+set stack_gap   5.4
+# Pins facing each other across a channel of logic; its rows keep 16.2 um
+# between the halos, enough for taps
+set pin_channel 21.6
+# AHB-Lite slave, register file and synchronizers at the west edge
+set west_band   21.6
+set least_band  30.0
+
+# Instances of one macro master, in name order
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Survivor slot of a table macro, from the generate index in its name (the
+# database keeps the brackets escaped)
+proc slot_of {inst} {
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> slot]} {
+        error "no slot index in [$inst getName]"
+    }
+    return $slot
+}
+
+set coefficient_macros [macros_of fakeram_256x128]
+set traceback_macros   [macros_of fakeram7_256x256]
+set base_tables        [macros_of fakeram_256x64]
+set range_tables       [macros_of fakeram7_128x64]
+set survivors          [llength $base_tables]
+
+if {[llength $coefficient_macros] != 2 || [llength $traceback_macros] != 2} {
+    error "expected two coefficient and two traceback macros"
+}
+if {[llength $range_tables] != $survivors || $survivors % 4 != 0} {
+    error "expected one base and one range table per survivor, in groups of four"
+}
+
+foreach inst $base_tables  { dict set base_of  [slot_of $inst] $inst }
+foreach inst $range_tables { dict set range_of [slot_of $inst] $inst }
+
+set core_lx [expr {$core_margin}]
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+
+# Macro corner on the site grid in x, on the row grid in y
+proc snap {value origin step} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+# Flush with the north edge of the core, so that no short rows lie above
+proc place_north {inst x orientation} {
+    global core_margin core_uy row_height site_width dbu
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set x [snap $x $core_margin $site_width]
+    set y [snap [expr {$core_uy - $height}] $core_margin $row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    return $y
+}
+
+proc place_at {inst x y orientation} {
+    global core_margin row_height site_width
+    set x [snap $x $core_margin $site_width]
+    set y [snap $y $core_margin $row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+proc width_of {inst} {
+    global dbu
+    expr {double([[$inst getMaster] getWidth]) / $dbu}
+}
+
+# A pair of table columns, pins facing a shared channel: base table on top,
+# range table below
+proc place_column_pair {x left right} {
+    global base_of range_of stack_gap pin_channel dbu
+    foreach slot [list $left $right] orientation {MY R0} {
+        set base  [dict get $base_of $slot]
+        set range [dict get $range_of $slot]
+        set top   [place_north $base $x $orientation]
+        set range_height [expr {double([[$range getMaster] getHeight]) / $dbu}]
+        place_at $range $x [expr {$top - $stack_gap - $range_height}] $orientation
+        set x [expr {$x + [width_of $base] + $pin_channel}]
+    }
+    expr {$x - $pin_channel}
+}
+
+set column_width [width_of [dict get $base_of 0]]
+set half_width   [expr {($survivors / 2) * $column_width + ($survivors / 4) * $pin_channel + ($survivors / 4 - 1) * $back_gap}]
+set coefficient_width [expr {[width_of [lindex $coefficient_macros 0]] + [width_of [lindex $coefficient_macros 1]] + $pin_channel}]
+set traceback_width   [expr {[width_of [lindex $traceback_macros 0]] + [width_of [lindex $traceback_macros 1]] + $pin_channel}]
+
+set survivor_band [expr {$core_width - $west_band - $coefficient_width - $back_gap \
+                             - 2 * $half_width - $back_gap - $traceback_width}]
+puts [format "Floorplan: survivor band %.1f um wide" $survivor_band]
+if {$survivor_band < $least_band} {
+    error "the core is too narrow for the macro columns"
+}
+
+# Coefficient buffers: pins facing the input channel, coef_ pins above
+set x [expr {$core_lx + $west_band}]
+lassign $coefficient_macros west east
+place_north $west $x MY
+set x [expr {$x + [width_of $west] + $pin_channel}]
+place_north $east $x R0
+set x [expr {$x + [width_of $east] + $back_gap}]
+
+# Table columns of slots 0 to S/2-1 west of the survivor band
+for {set slot 0} {$slot < $survivors / 2} {incr slot 2} {
+    set x [expr {[place_column_pair $x $slot [expr {$slot + 1}]] + $back_gap}]
+}
+set x [expr {$x - $back_gap + $survivor_band}]
+
+# Table columns of slots S/2 to S-1 east of it
+for {set slot [expr {$survivors / 2}]} {$slot < $survivors} {incr slot 2} {
+    set x [expr {[place_column_pair $x $slot [expr {$slot + 1}]] + $back_gap}]
+}
+
+# Traceback ring: pins facing the output channel, flush with the east edge,
+# lvl_ pins below
+lassign $traceback_macros west east
+set x [expr {$core_ux - $traceback_width}]
+place_north $west $x MY
+place_north $east [expr {$core_ux - [width_of $east]}] R0
+
+# The global placer does not keep to rows, so each halo is also a hard
+# placement blockage; without these, cells left in the gaps and above the
+# north macros moved up to 28 um in legalization and cost 100 ps
+set margin [expr {round($halo * $dbu)}]
+set die    [$block getDieArea]
+foreach inst [concat $coefficient_macros $traceback_macros $base_tables $range_tables] {
+    $inst setPlacementStatus FIRM
+    $inst setHalo $margin $margin $margin $margin 0
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
+        [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]
+}
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+# Row pieces under 14 um beside a macro would get no tap, so none are kept
+tapcell \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -distance       25 \
+    -halo_width_x   $halo \
+    -halo_width_y   $halo \
+    -row_min_width  14
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] { get_name $port }
+}
+
+# Edge stretch over a pair of macros as placed
+proc span_of {pair} {
+    global dbu
+    lassign $pair west east
+    format "%.3f-%.3f" [expr {double([[$west getBBox] xMin]) / $dbu}] [expr {double([[$east getBBox] xMax]) / $dbu}]
+}
+
+set_io_pin_constraint -pin_names [port_names coef_*] -region top:[span_of $coefficient_macros]
+set_io_pin_constraint -pin_names [port_names lvl_*]  -region bottom:[span_of $traceback_macros]
+set_io_pin_constraint -pin_names [port_names {ahb_* core_clk fab_clk core_rst_n fab_rst_n scan_*}] -region left:*
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $stage_dir/rdoq_floorplan.odb
+write_def $stage_dir/rdoq_floorplan.def
