@@ -25,7 +25,7 @@ $readmemh:
                other bits 0
 
 Dropped beats (coef_first = 0 while a header is expected) count in
-counts.hex but belong to no block. The vectors hold for SURVIVORS = 8.
+counts.hex but belong to no block. The vectors hold for SURVIVORS = 6, the model's default.
 """
 
 import argparse
