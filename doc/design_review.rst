@@ -28,7 +28,9 @@ by their folder in ``tests/cases/``.
      - Serious
      - The two macros form one 512-word ring interleaved by word. The reader
        alternates macros, and a finished word waits in a write register until
-       its macro is free.
+       its macro is free. Two full blocks need 514 words, so the second starts
+       when the first has freed two, 5 to 10 cycles late. The latency stays
+       below 2,100 cycles (2,082 measured with a full-rate input).
      - latency
    * - R2
      - A 32x32 block with e = 400, then 4x4 blocks with e = 10. With a
@@ -51,8 +53,8 @@ by their folder in ``tests/cases/``.
        against about 720 ps left in the survivor cycle.
      - Serious
      - Costs are held relative to the previous best and compared with a
-       constant threshold. The least cost comes from an all-pairs network (276
-       comparators) in parallel with the selection.
+       constant threshold. The least cost comes from an all-pairs network (153
+       comparators at ``SURVIVORS`` = 6) in parallel with the selection.
      - placement timing at SS (runs/)
    * - R5
      - Accumulated rate and distortion added after the exchange multiplexer
@@ -66,8 +68,9 @@ by their folder in ``tests/cases/``.
        channels (76.5 um), and the macro area came from Liberty (16,512 um2,
        not 16,902).
      - Serious
-     - Regions derived from LEF widths and channels, a 101 um traceback region
-       and a core of about 456 x 114 um, recomputed at first synthesis.
+     - Regions derived from LEF widths and channels. At ``SURVIVORS`` = 6 the
+       first floorplan has a core of 427.2 x 106.9 um, with the traceback pair
+       and its channel (88.1 um) flush with the east edge.
      - floorplan check in CI
    * - R7
      - ``core_rst_n`` falls while a beat transfers. A registered ``coef_ready``
@@ -83,9 +86,10 @@ by their folder in ``tests/cases/``.
        60 ps) and the added capacitance (about 15 ps) exceed 25 ps of slack,
        and the repair goes far beyond 4% of instances.
      - Serious
-     - Every layout is also timed with the update applied, the baseline keeps
-       the margin this shows, and SLVT goes only where slack needs it.
-     - what-if timing (runs/)
+     - Every layout is also timed with the update applied. SLVT gates of three
+       or more inputs are kept out of synthesis and every repair, since with
+       them the what-if lost 195 ps at placement and 143 ps after routing.
+     - what-if timing (``runs/r04_whatif.rst``)
    * - R9
      - An 8x8 block with a one-dimensional transform is scanned by diagonals,
        so scan index 8 lands on the wrong diagonal with the wrong neighbours.

@@ -79,9 +79,9 @@ Bits     Field       Meaning
 ---------------------
 
 The header is followed by G = ceil(e/4) coefficient beats (``coef_first`` = 0),
-in reverse order of groups. Beat j (0 to G-1) holds group g = G-1-j, which is
-scan positions 4g to 4g+3. A block with e = 0 is the header alone. Lane i,
-bits [32i+31:32i], holds position 4g+i as follows.
+with e already limited to w*h, in reverse order of groups. Beat j (0 to G-1)
+holds group g = G-1-j, which is scan positions 4g to 4g+3. A block with e = 0
+is the header alone. Lane i, bits [32i+31:32i], holds position 4g+i as follows.
 
 =======  ==============  ======================================================
 Bits     Field           Meaning
@@ -137,18 +137,31 @@ on ``coef_valid`` in the same cycle. ``lvl_valid`` and the level fields are
 register outputs in the same way and never depend on ``lvl_ready`` in the same
 cycle.
 
-``coef_ready`` is low in any of these cycles:
+An accepted beat waits in one beat register before it is written to a
+coefficient buffer. ``coef_ready`` is 1 in a cycle when that register will be
+empty in the next cycle, or when its beat is sure to leave it then. A beat
+leaves as follows:
 
-* the trellis reads the coefficient buffer macro that the next beat would be
-  written to (decided one cycle ahead),
-* no coefficient buffer is free for the next block,
-* HOLD is seen by the core and a header is expected,
-* the core is in reset.
+* A beat with ``coef_first`` = 0 while a header is expected is dropped at once.
+* A header leaves when a coefficient buffer is free for its block.
+* A coefficient beat for the buffer that the trellis may read, which holds the
+  oldest block not yet released, leaves unless the trellis reads that buffer in
+  the same cycle. Since this is not known a cycle ahead, no beat is taken
+  behind it.
+* A coefficient beat for the other buffer leaves at once.
 
-``lvl_ready`` may stay low for any time. The traceback then stops, the trellis
-stalls once the ring is full, and the input stalls once both buffers are full.
-No beat is lost and no block is reordered. The only case in which ``lvl_valid``
-falls without a transfer is a core reset (section 8.1).
+The beats of the oldest block not yet released therefore transfer at most every
+other cycle. This includes a block that arrives while the core is idle. The
+beats of the next block transfer every cycle. The trellis uses one beat per
+four positions, so the half rate costs no throughput. ``coef_ready`` is also 0
+while the core sees HOLD and a header is expected next (after the beat in the
+register, if there is one), and while the core is in reset.
+
+``lvl_ready`` may stay low for any time. The traceback then stops, a block
+waits before its trellis starts once the ring has no room for it, and the input
+stalls once both buffers are full. No beat is lost and no block is reordered.
+``lvl_ready`` reaches only the two-entry output queue. The only case in which
+``lvl_valid`` falls without a transfer is a core reset (section 8.1).
 
 
 5. AHB-Lite slave
@@ -170,25 +183,43 @@ matching row applying.
 ======================================================  =======================
 Transfer                                                Response
 ======================================================  =======================
-address phase sampled during a fabric reset             ERROR after the reset
+open during a fabric reset (section 8.2)                ERROR after the reset
 ``ahb_hsize`` not 2, or ``ahb_haddr[1:0]`` not 0        ERROR
 unmapped address                                        ERROR
 write to STATUS or FALLBACK_COUNT                       ERROR
 access that needs the core while CORE_UP = 0            ERROR
 RW* access while the block is not held idle             ERROR
-table or end-of-block access, held idle                 OKAY, up to 16 waits
+table read, HI write or end-of-block access, held idle  OKAY after waits
 any other access                                        OKAY, zero wait
 ======================================================  =======================
 
 The accesses that need the core are those to the RW* registers, the tables,
 the end-of-block array and FALLBACK_COUNT. The block is held idle when
-STATUS.IDLE = 1, which implies CTRL.HOLD = 1.
+STATUS.IDLE = 1, which implies CTRL.HOLD = 1. An RW* access whose address
+phase overlaps the data phase of a CTRL write that clears HOLD is taken as not
+held idle. Reads of THRESHOLD, BIT_COST and DIST_SHIFT are RW*
+accesses like their writes, so they get ERROR unless the block is held idle.
+A LO write only loads LO_HOLD and is zero-wait.
 
-A table or end-of-block access crosses to the core by a four-phase request and
-acknowledge handshake through two-flop synchronizers, and its data phase waits
-with ``ahb_hreadyout`` low until the core answers. The waits include the return
-to zero of the previous handshake. A new request is raised only once the
-acknowledge of the previous one has fallen.
+A table read, a HI write or an end-of-block access crosses to the core by a
+four-phase request and acknowledge handshake through two-flop synchronizers,
+and its data phase waits with ``ahb_hreadyout`` low until the acknowledge
+returns. With the previous handshake over, a write or an end-of-block read has
+5 wait cycles and a table read 6, because the core reads the table macro in an
+extra cycle. These counts hold for the testbench's clock phase, and either can
+be one cycle longer in another. The handshake follows these rules:
+
+* A request is raised only while the acknowledge is low and no earlier than 4
+  cycles after a fabric reset or an abort. A transfer close behind another
+  therefore waits longer while the previous acknowledge falls.
+* The core acts on a rising edge of the synchronized request. Its flop of the
+  previous request resets to 1, so a request that is high when a core reset
+  ends is not taken as new.
+* The acknowledge rises only while the request is still high, so a request
+  withdrawn by a fabric reset or an abort leaves no acknowledge behind.
+* A waiting access is aborted with ERROR when CORE_UP falls.
+* A write that the core has started completes there, even when its transfer
+  ends with ERROR because of a fabric reset or an abort.
 
 5.2 Address map
 ---------------
@@ -228,13 +259,14 @@ to them are ignored.
 Register            Bits    Field
 ==================  ======  ====================================================
 CTRL                0       HOLD: stop taking new blocks
-STATUS              0       IDLE: HOLD = 1, seen by the core, no block in flight
+STATUS              0       IDLE: HOLD = 1, seen by the core, no block in
+                            flight, CORE_UP = 1
 STATUS              1       CORE_UP: the core is out of reset
 THRESHOLD           19:0    T
 BIT_COST            15:0    cost of one literal bit
 DIST_SHIFT          3:0     right shift of the squared error
 FALLBACK_COUNT      31:0    steps that took the fallback since the core reset,
-                            modulo 2^32
+                            modulo 2^32, as copied while held idle
 BASE_LO, RANGE_LO   15:0    cost[0]
 BASE_LO, RANGE_LO   31:16   cost[1]
 BASE_HI, RANGE_HI   15:0    cost[2]
@@ -246,19 +278,18 @@ A block is in flight from the transfer of its header until the transfer of its
 last level beat. While HOLD is seen, the core takes no new header. Blocks whose
 header was taken run to the end, and their remaining coefficient beats must
 still be sent. IDLE rises within 8 ``fab_clk`` cycles after the last such block
-has left, or after HOLD is set when nothing is in flight. IDLE reads 0 while
-HOLD is 0 and has no meaning while CORE_UP is 0.
+has left. IDLE reads 0 while HOLD is 0, while CORE_UP is 0 and for 6
+``fab_clk`` cycles after HOLD is set, and with nothing in flight it reads 1 at
+most 7 cycles after HOLD is set. CTRL writes are zero-wait and HOLD may be set
+again right after it is cleared. The core sees every low pulse of HOLD, which
+lasts at least two ``core_clk`` cycles, and the 6 cycles let the core's answer
+to it reach IDLE, so an IDLE left from before the pulse is never read.
 
-After a write that clears HOLD, HOLD must not be set again for 8 ``fab_clk``
-cycles. The core needs that time to see HOLD low, copy the configuration and
-report that it is no longer idle. A shorter low pulse may be missed by the core
-or may leave IDLE reading 1 from the previous hold.
-
-THRESHOLD, BIT_COST and DIST_SHIFT are copied into the core when the core sees
-HOLD fall. Until the first such copy after power-up the core's configuration is
-unknown, and the tables and the end-of-block array have no reset either. The
-block must therefore be held, loaded and released once before the first block
-is sent.
+THRESHOLD, BIT_COST and DIST_SHIFT are copied into the core only when the core
+sees HOLD fall while it is idle. A core reset leaves the copy as it was. Until
+the first copy after power-up the core's configuration is unknown, and the
+tables and the end-of-block array have no reset either. The block must
+therefore be held, loaded and released once before the first block is sent.
 
 A write to BASE_LO or RANGE_LO is held in one fabric register, LO_HOLD. A write
 to BASE_HI[i] or RANGE_HI[i] stores LO_HOLD and its own data together as word i
@@ -267,9 +298,15 @@ does not depend on the index, so the LO half of a word is written just before
 its HI half. A read of a LO or HI address returns that half of slot 0's copy,
 and all copies are equal.
 
-FALLBACK_COUNT reads a fabric copy of the core's counter, taken in every cycle
-in which the block is held idle. While the block runs it returns the count as
-it stood when the block was last held idle.
+A FALLBACK_COUNT read is zero-wait and returns a fabric copy of the core's
+counter, taken in every cycle in which STATUS.IDLE is 1. While the block runs
+it returns the count as it stood when the block was last held idle. The copy
+clears with a fabric reset and while CORE_UP is 0. The core's counter wraps at
+2^32 and clears with a core reset.
+
+A read of CTRL, THRESHOLD, BIT_COST or DIST_SHIFT returns the register file's
+value. STATUS read data is the value of IDLE and CORE_UP during the data
+phase, not at the address phase.
 
 5.4 Loading sequence
 --------------------
@@ -304,17 +341,19 @@ the row says so.
        The trellis and the AHB-Lite slave therefore never use them together.
    * - Coefficient buffer macro
      - Trellis read and beat write in one cycle
-     - The read goes first and ``coef_ready`` is low in that cycle. No beat is
+     - The read goes first and the beat stays in the beat register for the
+       cycle. ``coef_ready`` was already 0 behind it (section 4). No beat is
        lost.
    * - Traceback macro
      - Traceback reader and writer in one cycle
      - The reader goes first and the word waits in its write register. When a
-       word has waited two cycles, the reader holds for one cycle and the word
-       is written. Only timing changes.
+       decision or final word has waited two cycles, the reader holds for one
+       cycle and the word is written. Only timing changes.
    * - Traceback ring
      - New block and words still to be read
      - A block starts only when its 1 + ceil(e/4) words are free. The trellis
-       and then the input wait.
+       and then the input wait. Two full blocks need 514 words of the 512, so
+       the second starts when the first has freed two, 5 to 10 cycles late.
    * - HOLD and the coefficient port
      - HOLD set while a header is on the port
      - The order is free. The header is either taken, and its block runs to the
@@ -324,11 +363,13 @@ the row says so.
      - The blocks finish and leave, and IDLE rises once the last one is out.
    * - HOLD and RW* accesses
      - CTRL write clearing HOLD, then an RW* access
-     - The access gets ERROR from the first transfer after the CTRL write.
+     - The access gets ERROR from the transfer whose address phase overlaps
+       the CTRL write's data phase.
    * - HOLD and the configuration copy
-     - CTRL write setting HOLD within 8 cycles of clearing it
-     - Not allowed (section 5.3). With the 8 cycles kept, the core takes its
-       copy while the configuration cannot change.
+     - CTRL write setting HOLD right after one clearing it
+     - Allowed. The core sees HOLD fall and copies the configuration if it is
+       idle, and IDLE reads 0 for 6 cycles after HOLD is set (section 5.3).
+       The configuration cannot change before IDLE reads 1 again.
    * - HOLD and a core reset
      - CTRL write clearing HOLD while CORE_UP = 0
      - The core may miss the fall and keep the configuration it held before
@@ -342,8 +383,12 @@ the row says so.
      - ERROR while CORE_UP is 0, a waiting access included (section 8.1).
    * - Fabric register file
      - AHB-Lite access and fabric reset
-     - ``ahb_hreadyout`` is low during the reset, and an address phase seen
-       then is answered with ERROR after it (section 8.2).
+     - ``ahb_hreadyout`` is low during the reset, and a transfer left open by
+       it is answered with ERROR after it (section 8.2).
+   * - Request and acknowledge
+     - Table access and fabric reset or CORE_UP falling
+     - The transfer ends with ERROR and its request is withdrawn. A write that
+       the core has started still changes its word (section 5.1).
    * - FALLBACK_COUNT
      - Read and core reset
      - A read that ends within two ``fab_clk`` cycles after ``core_rst_n``
@@ -364,9 +409,10 @@ they cross. No port of one domain depends on the other clock.
 8. Resets
 =========
 
-Each domain has its own reset. With ``scan_mode`` at 0, a reset asserts on the second edge of its clock
-after the raw reset falls and releases on the fourth edge after it rises, one
-edge later when the raw reset changes within the setup time of the catch flop.
+Each domain has its own reset. With ``scan_mode`` at 0, a reset asserts on the
+second edge of its clock after the raw reset falls and releases on the fourth
+edge after it rises, one edge later when the raw reset changes within the setup
+time of the catch flop.
 A pulse shorter than a clock period is still caught. Either reset may occur at
 any time, alone or with the other, and each then acts as described below.
 
@@ -397,8 +443,10 @@ The events of a core reset are listed below in order.
      - The core leaves reset, idle, with its ring and buffers empty. The first
        beat can transfer on the fifth edge at the earliest.
    * - Fourth ``fab_clk`` edge after the rise
-     - CORE_UP is 1, and accesses that need the core are served again. IDLE
-       follows HOLD as usual.
+     - CORE_UP is 1. A STATUS read whose address phase ends on this edge
+       returns CORE_UP = 1. An access that needs the core is judged at its
+       address phase and is served from the address phase that ends on the
+       fifth edge. IDLE follows HOLD as usual.
 
 After the reset the input drops beats with ``coef_first`` = 0 until a header,
 so a source that was in the middle of a block may finish it or start a new one
@@ -407,40 +455,65 @@ and the next beat with ``lvl_first`` starts a new block. No beat of a discarded
 block appears after the reset.
 
 The rate tables, the end-of-block array and the core's copy of THRESHOLD,
-BIT_COST and DIST_SHIFT keep their contents. The fallback counter clears. The
+BIT_COST and DIST_SHIFT keep their contents. The core makes no copy when it
+leaves reset. The fallback counter and the fabric copy of it clear. The
 register file, HOLD included, is not touched, so blocks sent after the reset
 run on the configuration held before it.
 
-An access in the first ``fab_clk`` cycle after ``core_rst_n`` rises still sees
-CORE_UP = 0. An access to an RW* register, a table, the end-of-block array or
-FALLBACK_COUNT gets ERROR, and CTRL and STATUS are served with OKAY.
+An access whose address phase ends on one of the first four ``fab_clk`` edges
+after ``core_rst_n`` rises still sees CORE_UP = 0. An access to an RW*
+register, a table, the end-of-block array or FALLBACK_COUNT then gets ERROR,
+and CTRL and STATUS are served with OKAY.
 
 8.2 Fabric reset alone
 ----------------------
 
-While the internal fabric reset is asserted, ``ahb_hreadyout`` is 0 and no
-transfer completes. A transfer whose address phase is sampled while the reset
-is asserted, or whose data phase is still open when it asserts, is answered
-with ERROR once the reset ends. It changes no register, and only a table or
-end-of-block write can still change its word (see below). A transfer that completes
-on the edge where the reset asserts is overtaken by the reset.
+While the internal fabric reset is asserted, ``ahb_hreadyout`` and
+``ahb_hresp`` are 0 and no transfer completes. In every cycle of the reset the
+slave records whether an ERROR is owed, which is the case when ``ahb_hready``
+is 0, or ``ahb_hsel`` and ``ahb_htrans[1]`` are both 1. The record of the last
+reset cycle counts. It covers an address phase sampled during the reset and a
+data phase left open when the reset asserted, since the bus holds HREADY low
+for both. An owed ERROR takes the first two cycles after the reset, and the
+next address phase is sampled at the end of the second. It changes no
+register, and only a table or end-of-block write can still change its word
+(see below). A transfer that completes on the edge where the reset asserts is
+overtaken by the reset.
 
 The register file returns to its reset values, LO_HOLD and the fabric copy of
 FALLBACK_COUNT included. CORE_UP, the tables, the end-of-block array and the
 core's configuration are not touched. The coefficient and level ports go on,
 and blocks in flight finish on the configuration the core holds. If HOLD was 1,
-the reset clears it and the core, seeing it fall, copies the reset values and
-takes blocks again with a threshold, bit cost and shift of 0. A table or
-end-of-block access whose handshake was under way may still be completed by the
-core, so a write may have changed its word although it is answered with ERROR.
+the reset clears it. A core that is idle then sees HOLD fall, copies the reset
+values and takes blocks again with a threshold, bit cost and shift of 0. A
+core with blocks in flight makes no copy and keeps its configuration. A table
+or end-of-block access whose handshake was under way may still be completed by
+the core, so a write may have changed its word although it is answered with
+ERROR. No request is raised for 4 cycles after the reset.
 
 An access in the first cycle after the reset ends is served against the reset
 values. An RW* access gets ERROR because HOLD is 0, and CTRL and STATUS are
-served with OKAY. If an ERROR is owed from the reset, it takes the first two
-cycles, and the next address phase is sampled at the end of the second.
+served with OKAY. If an ERROR is owed from the reset, it comes first.
 
 8.3 Both resets
 ---------------
 
 When both resets overlap, each domain acts as described above, and the order
 in which they end is free. CORE_UP depends only on the core reset.
+
+
+9. Known limitations
+====================
+
+The known weaknesses of the port behaviour are listed below.
+
+* On a bus that wires HREADY straight back from ``ahb_hreadyout``, as a single
+  slave bus can, HREADY is 0 during every fabric reset. Every fabric reset then
+  ends with the two-cycle ERROR response, even with no transfer pending. Such
+  a system ignores that response. A bus that drives HREADY to 1 while no data
+  phase of this slave is open does not see it.
+* A table or end-of-block write cut off by a fabric reset or by CORE_UP falling
+  is answered with ERROR but may have changed its word. Software writes the
+  word again.
+* A FALLBACK_COUNT read that ends within two ``fab_clk`` cycles after
+  ``core_rst_n`` falls may return the old count, zero or a mix (section 6).

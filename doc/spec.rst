@@ -30,22 +30,28 @@ The main characteristics are listed below.
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Kit                         ASAP7, 20 SRAM macros at ``SURVIVORS`` = 8
+Kit                         ASAP7, 16 SRAM macros at ``SURVIVORS`` = 6
 Core clock                  ``core_clk``, 800 MHz
 Fabric clock                ``fab_clk``, 400 MHz, asynchronous to the core
-Survivors                   ``SURVIVORS``, 8 planned, 6 to 10 legal
+Survivors                   ``SURVIVORS``, 6 as built, 6 to 10 legal
 Block sizes                 width and height 4, 8, 16 or 32
 Transform classes           two-dimensional, horizontal, vertical
 Plane types                 luma, chroma
 Throughput                  e + 2 core cycles a block (e, initial end of block)
-Latency, 32x32 block        about 2,067 core cycles, limit 2,100 (section 7)
+Latency, 32x32 block        2,082 core cycles measured, limit 2,100 (section 7)
 Coefficient input           128-bit valid/ready, four positions a beat
 Level output                64-bit valid/ready, four levels a beat
 Control                     AHB-Lite slave, 32-bit words
-Size (estimate)             about 50,000 instances, core about 456 x 114 um
+Size                        about 55,000 cells after synthesis, core
+                            427.2 x 106.9 um
 ==========================  ===================================================
 
-Ports, beat formats and registers are specified in ``doc/interface.rst``.
+The requirements planned eight survivors and 20 macros. Synthesis at 6, 7, 8
+and 10 survivors gave 53,512, 65,252, 74,974 and 104,326 cells, and
+``SURVIVORS`` = 6 was chosen as the count nearest the planned 50,000 instances
+(``runs/r02_survivors.rst``). The Vt plan of section 10 later raised the count
+at 6 to 55,153 cells. Throughput does not depend on the survivor count. Ports,
+beat formats and registers are specified in ``doc/interface.rst``.
 
 
 2. Operation
@@ -55,8 +61,9 @@ Ports, beat formats and registers are specified in ``doc/interface.rst``.
 --------------
 
 A block enters as one header beat and then G = ceil(e/4) coefficient beats,
-e being the initial end of block. The header gives the size, the transform
-class, the plane type, e and the two dequantizer steps. Coefficient beats come
+e being the initial end of block, limited to the block's area. The header gives
+the size, the transform class, the plane type, e and the two dequantizer
+steps. Coefficient beats come
 in reverse order of groups of four positions, from the group holding position
 e-1 down to the group holding DC, so the trellis can start on a block before
 its last beat has arrived. A block with e = 0 is the header beat alone.
@@ -222,24 +229,31 @@ dist = sat20((a*a) >> DIST_SHIFT). One distortion unit serves all survivors.
 3.7 Survivor step
 -----------------
 
-The state of slot j (0 to S-1, S = ``SURVIVORS``) is listed below, together with
-the one register shared by all slots.
+The state of slot j (0 to S-1, S = ``SURVIVORS``) is listed below.
 
 =============  =====  ===================================================
 Field          Bits   Meaning
 =============  =====  ===================================================
 valid          1      slot holds a path
 s              20     path cost relative to the best of the previous step
-window         192    last 64 decided levels, 3 bits each, saturated at 7
+window         186    last 62 decided levels, 3 bits each, saturated at 7
 acc_rate       24     accumulated rate, saturating
-acc_dist       32     accumulated distortion, saturating
+acc_dist       30     accumulated distortion up to the step before the last
+pending        2      choice of the last step, none after the initial step
 eob            11     end of block of the path
 nz             1      path holds a nonzero level
-D              20     best relative cost of the previous step (shared)
 =============  =====  ===================================================
 
+The window keeps 62 levels, which are offsets 3 to 64 for the step whose
+context reads them (section 4). No neighbour lies further than 64 positions,
+and offsets 1 and 2 come from the initial levels. The accumulated distortion
+never saturates, because 1,024 x MAX is below 2^30. It is completed one step
+late from the pending choice (see below). D, the least relative cost of the
+previous step, has no register. Slot 0 always holds the least-cost candidate,
+so D is s_0.
+
 At the initial step slot 0 is valid with every field 0 and the other slots are
-invalid. D is set to 0.
+invalid, which makes D = 0.
 
 A step at position p forms the candidates i = 3j + c (slot j, choice c),
 i = 0 to 3S-1, always taken in this fixed order. Candidate i is valid when slot
@@ -259,9 +273,10 @@ minimum inside the cycle.
 
 The least-cost candidate m is the valid candidate with the smallest v, ties
 going to the lowest i. It is found by comparing every pair of candidates at once
-(3S(3S-1)/2 comparators, 276 at S = 8). Candidate i is m when it is valid and
+(3S(3S-1)/2 comparators, 153 at S = 6). Candidate i is m when it is valid and
 no other valid candidate j beats it (v_j < v_i, or v_j = v_i with j < i), which
-is one AND of 3S-1 compare results, in parallel with the selection. D is then set to v_m.
+is one AND of 3S-1 compare results, in parallel with the selection. Slot 0 then
+takes v_m, the next D.
 
 The mask is the set of surviving candidates, or the set of valid candidates if
 none survives. That fallback is counted by ``FALLBACK_COUNT``. The new slots are
@@ -271,18 +286,24 @@ taken from the mask without sorting:
 * Slot k (1 to S-1) takes the k-th candidate of the mask in the fixed order,
   counting from 1, if it exists and is not m. Otherwise slot k is invalid.
 
-For example, with S = 8, mask {0, 4, 7, 9} and m = 4, slot 0 takes 4, slot 1
+For example, with S = 6, mask {0, 4, 7, 9} and m = 4, slot 0 takes 4, slot 1
 takes 0, slot 2 is invalid (the duplicate of m), slot 3 takes 7 and slot 4
-takes 9. Slots 5 to 7 are invalid.
+takes 9. Slot 5 is invalid.
 
 Slot 0 always holds the previous step's best path, and its children come first
 in the fixed order. A fallback therefore keeps the new best path and then the
-children of the previous best. A new slot built from candidate i of slot j with level L gets s = v_i, the
+children of the previous best.
+
+A new slot built from candidate i (slot j, choice c, level L) gets s = v_i, the
 parent's window with min(L, 7) as the newest level,
-acc_rate = sat24(acc_rate_j + rate_i), acc_dist = sat32(acc_dist_j + dist_i)
-and nz = nz_j or (L != 0). Its eob is eob_j when nz_j is 1, p + 1 when L != 0,
-and 0 otherwise. The sums are formed for every candidate beside the compare and
-switched with the path, so no adder follows the exchange multiplexer.
+acc_rate = sat24(acc_rate_j + rate_i) and nz = nz_j or (L != 0). Its eob is
+eob_j when nz_j is 1, p + 1 when L != 0, and 0 otherwise. Its acc_dist is the parent's acc_dist plus the
+distortion of the parent's pending choice, and its pending choice is c. The
+step's three distortions are held once for all slots until the next step. The
+rate sum is formed for every candidate beside the compare, and the distortion
+sum is completed from registers in parallel with it, so no adder follows the
+exchange multiplexer. The distortion sum follows the parent through an S-way
+multiplexer instead of a 3S-way one.
 
 Each step also gives a decision record. For every new slot k it holds the code
 3 x parent + choice (5 bits, 0 for an invalid slot), and it holds L0 once
@@ -294,8 +315,9 @@ Each step also gives a decision record. For every new slot k it holds the code
 The final step adds each slot's end cost, end_j = CB[plane][size_ctx] when nz_j
 is 1 and ZB[plane][size_ctx] otherwise. Slot f is the valid slot with the
 smallest s_j + end_j (an exact 22-bit sum), ties going to the lowest j. The
-block's result is E = eob_f, rate = sat24(acc_rate_f + end_f) and
-dist = acc_dist_f. Its levels are traced back from slot f (section 5.5).
+block's result is E = eob_f, rate = sat24(acc_rate_f + end_f) and dist, the
+completed distortion sum of slot f. Its levels are traced back from slot f
+(section 5.5).
 
 
 4. Lookahead pipeline
@@ -308,32 +330,39 @@ The table below gives the work done for step k (position p) in each cycle.
 =====  =======================================================================
 Cycle  Work for step k
 =====  =======================================================================
-k-3    coefficient word read, scan walker, neighbour offsets, distortion
-       started
+k-5    scan walker (position, row, column, neighbour geometry), coefficient
+       buffer read once a group, at the first of its positions walked
+k-4    coefficient and initial level taken from the buffer word
+k-3    product of the level and the dequantizer step, end-of-block position
+       terms
 k-2    neighbour levels, base and range contexts and table addresses per slot,
-       from the windows after step k-3, into the SRAM's own input register
+       from the windows after step k-3, into the SRAM's own input register,
+       distortion error
 k-1    table words read, three candidate rates per slot, rates passed through
        two exchange stages (the registered parent pointers of step k-2, then
-       the live selection of step k-1)
+       the live selection of step k-1), squared errors
 k      relative costs, threshold compare, selection, all-pairs least cost,
        register exchange, accumulated sums, decision record
 =====  =======================================================================
 
-After step k-3 the window of a slot holds the levels of positions p+3 to p+66,
-which are offsets 3 to 66 from p. The context needs offsets 3 to 64 from it and
-offsets 1 and 2 from the initial levels, which the coefficient pipeline holds.
-No context therefore waits for the steps k-2 and k-1. The end-of-block rates
+After step k-3 the window of a slot holds the levels of positions p+3 to p+64,
+which are offsets 3 to 64 from p. The context needs exactly these, and offsets
+1 and 2 from the initial levels, which the coefficient pipeline holds. No
+context therefore waits for the steps k-2 and k-1. The end-of-block rates
 depend only on the position and are formed from the array in the same cycles.
 
 The context formed in cycle k-2 belongs to a slot as it stood after step k-3.
 Its rates reach the right slot of step k through the two exchange stages, so
-step k starts with every slot's three rates, the three shared distortions, the
-end-of-block rates and D in registers. Step k selects between the table rates
+step k starts with every slot's three rates, the three shared distortions and
+the end-of-block rates in registers. Step k selects between the table rates
 and the end-of-block rates by the slot's live nz.
 
-Blocks follow each other through the pipeline without a gap. A stall (traceback
-ring full or its write registers occupied) freezes every stage at once. The
-tables and the coefficient buffer are then read again at the same address.
+Blocks follow each other through the pipeline without a gap. A stall freezes
+every stage at once. It occurs when a ring write register is still occupied
+(section 5.5) or when the coefficient word of the next group has not been
+written yet. The tables and the coefficient buffer are then read again at the
+same address. A block that finds no room in the ring waits before its initial
+step and never stalls in the middle.
 
 
 5. Memories and tables
@@ -343,7 +372,7 @@ tables and the coefficient buffer are then read again at the same address.
 ----------
 
 All macros are single-port, with pins on their west edge on M4. Their number
-is 2 x ``SURVIVORS`` + 4, twenty at ``SURVIVORS`` = 8, as listed below.
+is 2 x ``SURVIVORS`` + 4, sixteen at ``SURVIVORS`` = 6, as listed below.
 
 ===================  =================  ==========  ========================
 Use                  Macro              Count       Word
@@ -403,12 +432,20 @@ needing two words of one single-port table in one cycle.
 ----------------------
 
 The two 256x128 macros alternate by block. Word g of a buffer holds group g,
-positions 4g to 4g+3, so 256 words hold a 32x32 block. Beats are written one a
-cycle in arrival order, and the trellis reads one word per four positions in the
-same descending order. A buffer is released to the input when the trellis has
-read the last word it needs. A read and a write meet only when a block is
-still arriving while its own trellis runs. The read then goes first and the
-input is held for that cycle (``doc/interface.rst``, section 6).
+positions 4g to 4g+3, so 256 words hold a 32x32 block. An accepted beat waits
+in one beat register and is written from there in arrival order. The trellis
+reads one word per four positions in the same descending order. A buffer is
+released to the input when the trellis has read the last word it needs, and
+the header of the next block waits in the beat register until a buffer is free.
+
+A read and a write meet only on the buffer that the trellis may read, which
+holds the oldest block not yet released. The read goes first and the beat
+stays in its register for that cycle. Because ``coef_ready`` is a register,
+it is raised only for a beat that is sure to leave the beat register in the
+next cycle, and a beat for that buffer is not. The beats of that block are
+therefore taken at most every other cycle. The beats of the next block, for
+the other buffer, are taken every cycle. The trellis uses one beat per four
+positions, so this costs no throughput (``doc/interface.rst``, section 4).
 
 5.5 Traceback ring
 ------------------
@@ -421,34 +458,64 @@ never starts before its words are free. The words are laid out as follows.
 ===========  ==================================================================
 Address      Content
 ===========  ==================================================================
-base         final word: slot f, E, rate, dist
+base         final word: slot f, E, rate, dist, G
 base+1+i     decision word i: position 4i+l in lane l, bits [64l+63:64l]
 ===========  ==================================================================
 
 Inside a lane the S codes take bits [5S-1:0], slot k at [5k+4:5k], and L0 takes
-bits [5S+13:5S]. The rest is 0. A lane holds 54 bits at S = 8 and 64 at
-S = 10, the largest legal value. The traceback stores L0 itself, so a
-coefficient buffer is free as soon as the trellis leaves its block.
+bits [5S+13:5S]. The rest is 0. A lane holds 44 bits at S = 6 and 64 at
+S = 10, the largest legal value. In the block's highest decision word, lanes at
+positions e and above keep stale data, which the reader never uses. The
+traceback stores L0 itself, so a coefficient buffer is free as soon as the
+trellis leaves its block. The final word is laid out as follows.
+
+========  =======  ==========================================
+Bits      Field    Meaning
+========  =======  ==========================================
+3:0       f        chosen slot
+14:4      E        chosen end of block
+38:15     rate     total rate of the chosen path
+70:39     dist     total distortion of the chosen path
+79:71     G        decision words of the block
+255:80    none     0
+========  =======  ==========================================
 
 Decision words are written in descending order as the trellis walks down, and
 the final word last. A finished decision word and a finished final word each
-wait in a write register until their macro is not being read. A word that has
-waited two cycles holds the reader for one cycle. This can happen only when the
-reader stays on one macro, while the output is held off or when it passes from
-one block to the next. A block waits at its initial step until its ring words
-are free, and the trellis otherwise stalls only when a write register is still
-occupied.
+wait in a write register. The ring takes one write a cycle, the reader has
+priority on its macro, and a final word is written only when no decision word
+waits, so it never overtakes a decision word of its block. A word of either
+kind that has waited two cycles holds the reader for one cycle. This can
+happen only when the reader stays on one macro, while the output is held off
+or when it passes from one block to the next. The trellis stalls when it would
+hand over a decision word while the decision register is full, or a final
+record while the final register is full.
 
-The reader reads the final word at base, then the decision words from base+1
-upward, one a cycle. Words at or above the chosen end of block carry no levels
-and need not be read. Each decision word gives four chained look-ups from
-slot f. At position 4i+l the code of the current slot gives the parent and the
-choice, the level is the choice applied to \|L0\| with the sign of L0, and the
-parent becomes the current slot for the next position. Positions at or above E
-give 0. This is the traceback of a Viterbi decoder (Dynamic partial
-reconfigurable Viterbi decoder for wireless standards, section "Proposed
-architecture for reconfigurable Viterbi decoder"), run in scan order, which is
-backwards in trellis time.
+The reader reads the final word at base once its block is complete in the
+ring, then the decision words from base+1 upward, one a cycle. A word that
+cannot be taken is read again, because the macro output is lost after a cycle
+without a read. When the reader waits for the very block whose final word
+stands in the write register, it takes the fields from that register. Words
+at or above the chosen end of block carry no levels and are not read. Words
+are freed in ring order, and the unread words of a block are freed with its
+last word read.
+
+Each decision word gives four chained look-ups from slot f. At position 4i+l
+the code of the current slot gives the parent and the choice, the level is the
+choice applied to \|L0\| with the sign of L0, and the parent becomes the
+current slot for the next position. Positions at or above E give 0. This is
+the traceback of a Viterbi decoder (Dynamic partial reconfigurable Viterbi
+decoder for wireless standards, section "Proposed architecture for
+reconfigurable Viterbi decoder"), run in scan order, which is backwards in
+trellis time.
+
+A taken word goes into a beat stage that holds its four choices and initial
+levels. The levels formed from it enter a two-entry output queue, whose head
+drives the level port. A word is taken only while the beat stage and the queue
+hold at most two beats together. The decision therefore uses registers only,
+and ``lvl_ready`` reaches nothing but the queue. A level beat appears on the
+port two cycles after its word is taken, and every beat carries the E, rate
+and dist of its block.
 
 
 6. Word formats and saturation
@@ -472,9 +539,10 @@ Relative cost s, v, D    20     sat20, MAX is sticky
 Threshold T              20     unsigned
 Final sum s + end        22     exact
 Accumulated rate         24     sat24
-Accumulated distortion   32     sat32, never reached (1,024 x MAX < 2^30)
+Accumulated distortion   30     never saturates (1,024 x MAX < 2^30), 32 at
+                                the port
 End of block e, E        11     0 to 1,024
-Decision code            5      3 x parent + choice, 0 to 29
+Decision code            5      3 x parent + choice, 0 to 3S-1
 ``BIT_COST``             16     unsigned
 ``DIST_SHIFT``           4      0 to 15
 =======================  =====  ===========================================
@@ -483,44 +551,52 @@ Decision code            5      3 x parent + choice, 0 to 29
 7. Throughput and latency
 =========================
 
-The trellis takes e + 2 cycles a block. The input brings four positions a beat
-and the traceback sends four positions a cycle, so neither limits a realistic
-mix of block sizes. A block occupies 1 + G ring words, so a full 32x32 block
-takes 257 words. Two full blocks would need 514 words, two more than the ring
-holds. A full block that follows a full block therefore starts only after the
-traceback has read the first two words of the block ahead, about 5 cycles after
-that block's final step (pending: exact count from the RTL). A stream of full
-blocks then takes about 1,031 cycles for 1,024 positions, 1.007 cycles a
-position against the limit of 1.02.
+The trellis takes e + 2 cycles a block. The input takes a beat of four
+positions at least every other cycle, and the traceback sends four positions a
+cycle, so neither limits a realistic mix of block sizes. A block occupies 1 + G
+ring words, so a full 32x32 block takes 257 words. Two full blocks would need
+514 words, two more than the ring holds. A full block that follows a full block
+is therefore given its words only when the traceback of the block ahead has
+freed two, which costs 5 to 10 cycles. This is the only case in which a block
+takes more than e + 2 cycles with the output ready. A stream of full blocks
+then takes 1,031 to 1,036 cycles a block, at most 1.010 cycles for each cycle
+of e + 2, against the limit of 1.02. A long run of blocks with e = 0 can also
+stall the trellis one cycle a block while the reader is behind. The workload
+run measured 33,135 cycles for 33,117 cycles of e + 2, which is 1.0005.
 
 The worst latency, from the last coefficient beat in to the last level beat
 out with the output ready, is that of a full 32x32 block behind another full
 block. Its header and 256 coefficient beats go to the buffer that the block
-two ahead releases just before the block ahead starts its trellis, so its last
-beat arrives 257 cycles after that start at the earliest. The intervals from
-that beat on are listed below.
+two ahead releases just before the block ahead starts its trellis. These beats
+are not for the buffer being read and enter every cycle, so the last one
+arrives 257 cycles after that start at the earliest. The intervals from that
+beat on are listed below.
 
 =============================================================  =============
 Interval                                                       Cycles
 =============================================================  =============
 Wait for the block ahead, 1,026 less 257                       769
-Wait for ring room behind the block ahead                      about 5
+Wait for ring room behind the block ahead                      5 to 10
 Trellis, e + 2                                                 1,026
 Traceback reads, final word and 256 decision words             257
-Pipeline from the final step to the last level beat            about 10
-Total, last coefficient in to last level out                   about 2,067
+Pipeline from the walk to the last level beat                  about 15
+Total, last coefficient in to last level out                   about 2,075
 =============================================================  =============
 
 The limit is 2,100 cycles. While the reader runs through the words of one
 block it changes macro every cycle, so a waiting word finds its macro free
 within one cycle and does not hold the reader. A hold needs two words waiting
-for the same macro and costs one cycle. The latency run measures the figure
-with short and full blocks behind the full block.
+for the same macro and costs one cycle.
 
 The testbench's workload run prints ``FIGURE workload_cycles`` (first input
 beat to last output beat) and ``FIGURE workload_positions`` (the sum of e + 2
 over its blocks). Every run holding a 32x32 block prints
-``FIGURE latency_32x32_cycles``, its worst latency as defined above.
+``FIGURE latency_32x32_cycles``, its worst latency as defined above. The
+latency run measures 1,558 cycles, because the testbench paces its input and
+the block being walked takes beats at most every other cycle, so the last beat
+of the block behind arrives later than in the case above. A run of the input,
+ring and traceback with the input at full rate, made outside the committed
+testbench, measured 2,082 cycles.
 
 
 8. Clocks and timing
@@ -551,9 +627,9 @@ Crossings and raw resets are bounded by a maximum delay of 1.25 ns.
 
 Each budget applies in both directions of its interface, so ``coef_ready``
 carries the coefficient budget and ``lvl_ready`` the level budget. The
-core-domain ports are registered at the boundary, apart from the reset gating of ``coef_ready`` and
-``lvl_valid``. The budgets are given below, relative to the mean
-clock arrival. In scan shift every port is budgeted at 4.0 ns.
+core-domain ports are registered at the boundary, apart from the reset gating
+of ``coef_ready`` and ``lvl_valid``. The budgets are given below, relative to
+the mean clock arrival. In scan shift every port is budgeted at 4.0 ns.
 
 ===========  ===========  ========================  ========================
 Interface    Clock        Input / output delay      Left inside, at 1.25 ns
@@ -573,7 +649,7 @@ The survivor step is a single-cycle loop with two paths. The select path runs
 from the slot registers through the relative cost, the threshold compare, the
 selection, its fan-out and the exchange multiplexer back to the slot registers.
 The least-cost path runs through the all-pairs compare and its one-hot
-multiplexer to slot 0 and D. The time left at SS is (1,250 - 38) / 1.05, about
+multiplexer to slot 0. The time left at SS is (1,250 - 38) / 1.05, about
 1,150 ps, after uncertainty and a 5% derate. The budget is given below. The
 clock-to-output figure is that of an LVT scan flop with a loaded output.
 
@@ -591,13 +667,19 @@ Margin against 1,150 ps                 180 ps       280 ps
 ======================================  ===========  ===========
 
 The compare is a carry-save sum followed by one carry chain. The selection
-picks up to S of 3S candidates, and its select lines fan out to about 300 bits
-a slot. On the least-cost path the exchange stage is the one-hot multiplexer
-into slot 0 and D.
+picks up to S of 3S candidates, and its select lines fan out to about 270 bits
+a slot at S = 6. On the least-cost path the exchange stage is the one-hot
+multiplexer into slot 0.
 
-A tree of two-input compare stages would need five stages of about 250 ps and
-cannot fit, which is why the least cost is found by all pairs. The margin is
-held for the late kit update (section 10).
+The figures were estimated at ``SURVIVORS`` = 8. At 6 the all-pairs compare
+has 153 comparators, the AND 17 inputs and the parent multiplexer six ways, so
+they are upper bounds. The layout at 6 meets them with a worst slack of
++69.6 ps at placement and +65.6 ps after a trial route at SS
+(``runs/r04_whatif.rst``). Both rest on the typical-only timing model of the
+SRAM macros and are estimates. A tree of two-input compare stages over 18
+candidates would need five stages of about 250 ps and cannot fit, which is why
+the least cost is found by all pairs. The margin is held for the late kit
+update (section 10).
 
 
 9. Floorplan
@@ -607,66 +689,78 @@ held for the late kit update (section 10).
 --------
 
 The macro area is taken from the LEF outlines, as listed below at
-``SURVIVORS`` = 8.
+``SURVIVORS`` = 6.
 
 =================  ================  =====  ==============
 Macro              Size (um)         Count  Area (um2)
 =================  ================  =====  ==============
 fakeram_256x128    16.72 x 84.0      2      2,809
-fakeram_256x64     16.72 x 42.0      8      5,618
-fakeram7_128x64    16.72 x 21.6      8      2,889
+fakeram_256x64     16.72 x 42.0      6      4,213
+fakeram7_128x64    16.72 x 21.6      6      2,167
 fakeram7_256x256   33.25 x 84.0      2      5,586
-Total                                20     16,902
+Total                                16     14,775
 =================  ================  =====  ==============
 
-The cell area is estimated at about 8,000 um2, the all-pairs least-cost network
-included. At a starting utilization of 48%, counting cells and macros, the core
-needs (8,000 + 16,902) / 0.48, about 51,900 um2. The outline is a 4:1 strip, so
-the core is about 456 x 114 um. Both figures are first estimates and are
-recomputed from the first synthesis. The tallest macros (84 um) leave 30 um of
-the height for channels and rows, and a table column (42 + 21.6 = 63.6 um)
-leaves a band of about 50 um beside it.
+The floorplan script sizes the core from the synthesized netlist. The figures
+below are those of the first floorplan at ``SURVIVORS`` = 6, whose netlist held
+about 7,153 um2 of cells. At a starting utilization of 48%, counting cells and
+macros, the core needs (7,153 + 14,775) / 0.48, about 45,680 um2. A 4:1 strip
+on the row and site grid gives a core of 427.248 x 106.920 um, and a margin of
+1.08 um gives a die of 429.408 x 109.080 um. Every macro stands flush with the
+north edge of the core. The 84 um macros leave about 23 um of rows below them,
+and a table column (42 + 5.4 + 21.6 = 69.0 um) leaves about 38 um.
 
 9.2 Regions
 -----------
 
-The strip runs west to east with the data flow. The regions below are first
-estimates, each derived from the macro widths it holds plus channels of at
-least 5 um.
+The strip runs west to east with the data flow. Each macro has a 2.7 um halo,
+which is also a hard placement blockage, so back-to-back macros stand 5.4 um
+apart, as do the two macros of a table column. A pair of macros whose pins face
+each other has a 21.6 um channel of logic between them. The survivor band takes
+the width that is left, which is the core width less the AHB-Lite band (21.6),
+the coefficient pair with its channel (55.0), the two table halves (77.2 each),
+the traceback pair with its channel (88.1) and two gaps of 5.4 um, or 97.4 um.
+The regions are listed below, x from the west edge of the core.
 
-===========  ==================================================================
-x (um)       Contents
-===========  ==================================================================
-0..25        AHB-Lite slave, register file, synchronizers, reset logic,
-             west-edge pins
-25..65       coefficient buffer macros (2 x 16.72 um and channels), pins facing
-             east, ``coef_`` pins on the north edge above them
-65..100      scan walker, distortion, end-of-block costs, coefficient pipeline
-100..187     table columns of slots 0 to 3 (4 x 16.72 um and channels), each a
-             256x64 over a 128x64 macro, pins facing east, context and rate
-             logic in the band beside them
-187..268     survivor core (exchange, selection, least cost), bit-sliced
-268..355     table columns of slots 4 to 7, pins facing west
-355..456     traceback macros side by side (2 x 33.25 um and channels),
-             traceback and output logic, ``lvl_`` pins on the south edge below
-===========  ==================================================================
+=============  ================================================================
+x (um)         Contents
+=============  ================================================================
+0.0..21.6      AHB-Lite slave, register file, synchronizers, reset logic
+21.6..76.6     coefficient buffer macros (MY, R0), pins facing the input
+               channel, ``coef_`` pins on the north edge above them
+82.0..137.1    table columns of slots 0 and 1 (MY, R0), each a 256x64 over a
+               128x64 macro, pins facing their channel
+142.5..159.2   table column of slot 2 (MY), pins facing the survivor band
+159.2..256.6   survivor band (exchange, selection, least cost)
+256.6..273.3   table column of slot 3 (R0), pins facing the survivor band
+278.7..333.7   table columns of slots 4 and 5 (MY, R0), pins facing their
+               channel
+339.1..427.2   traceback macros (MY, R0), pins facing the output channel,
+               flush with the east edge, ``lvl_`` pins on the south edge below
+=============  ================================================================
 
-The neighbours are the transform and quantizer partition on the north edge,
-which sends coefficients, and the entropy coder on the south edge, which takes
-levels. Macros keep R0 or MY so that their M4 pins face the logic. The survivor
-core and the per-slot logic can also use the band beside each table column.
+The scan walker, the distortion unit and the end-of-block costs have no region
+of their own and are placed with the logic they feed. The slots are split into
+two equal halves, one on each side of the survivor band, so the floorplan
+script takes an even ``SURVIVORS`` (6, 8 or 10). Each half stands in pairs of
+columns, and with an odd count per half the column next to the survivor band
+stands alone and faces it. The script stops if the band would be narrower than
+30 um. The neighbours are the transform and quantizer partition on the north
+edge, which sends coefficients, and the entropy coder on the south edge, which
+takes levels. Row pieces shorter than 14 um beside a macro are removed, since
+they would get no tap cell, and tap cells stand every 25 um.
 
 9.3 Pins, routing, power and clock
 ----------------------------------
 
 Signal pins are on M5 and M7 on the north and south edges and on M4 and M6 on
-the west edge, which carries AHB-Lite, clocks, resets and scan. Signals route on
-M2 to M7. The power grid uses M1 rails, M5 and M6 straps with a grid over every
-macro, and a dense M8 and M9 mesh whose M9 straps are the supply pins. Static IR
-drop is held to 2.5% per rail, with macro power of 6 mW per 256x128, 4 mW per
-256x64, 3 mW per 128x64 and 9 mW per 256x256. The clock enters on the west edge
-and is carried along the strip by a trunk on the upper signal layers to the
-local tree of each region.
+the west edge, which carries AHB-Lite, clocks, resets and scan. Signals route
+on M2 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7 straps, an M5
+grid over every macro, and a dense M8 and M9 mesh whose M9 straps are the
+supply pins. Static IR drop is held to 2.5% per rail, with macro power of 6 mW
+per 256x128, 4 mW per 256x64, 3 mW per 128x64 and 9 mW per 256x256. The clock
+enters on the west edge and is carried along the strip by a trunk on the upper
+signal layers to the local tree of each region.
 
 
 10. Late kit update and margin policy
@@ -681,17 +775,22 @@ extraction rules. The ECO is a script on the frozen routed database. It replaces
 the banned cells, then repairs timing with at most 4% of the other instances
 changed, and moves no macro or pin.
 
-The baseline uses the kit as installed. From the first placement on, every
+The baseline uses the kit as installed, with one Vt rule of the update applied
+from the start. SLVT gates of three or more inputs are kept out of synthesis and
+out of every timing repair, and a script writes their list from the kit. Every
 layout is also timed as a what-if with the update applied (banned cells swapped
 for their nearest legal cells, capacitance raised), and the result is recorded
-in ``runs/``. The slack that the what-if loses sets the margin that the
-baseline keeps at SS, on the survivor loop in particular. The first estimate of
-that loss on the loop is about 60 ps from its three-input gates moving from
-SLVT to LVT (about 20% slower) and about 15 ps from the capacitance on the select
-net, about 75 ps against the 180 ps margin of section 8.3. SLVT, at most 25% of
-instances, is used only where slack needs it. If the what-if shows that the ECO
-cannot close within 4%, the Vt plan and the margin change before the outline is
-frozen.
+in ``runs/``.
+
+The rule follows from the what-if at ``SURVIVORS`` = 6 with those gates allowed
+(``runs/r04_whatif.rst``). The update then cost 195 ps of slack at placement
+and 143 ps after routing. The survivor loop lost 165 ps, most of it in adder
+and selection cells that became about 10 ps slower each in LVT. The cells on
+the failing paths alone (3,760) were more than the ECO's 4% of the instances
+(2,590). With the rule the what-if loses 12 to 22 ps on the worst paths, up to
+50 ps at one endpoint, almost all from the added capacitance, and no endpoint
+fails. The baseline's margin covers this. SLVT takes 4.2% of the instances at
+placement, against the limit of 25%, and is used only where slack needs it.
 
 
 11. Test, clock gating and resets
@@ -700,32 +799,23 @@ frozen.
 11.1 Scan
 ---------
 
-Every functional flop is a scan flop. The flops are stitched into 16 chains of
-at most 500, ordered by location, and each chain holds one clock domain. The
-reset synchronizers are bypassed by ``scan_mode`` and stay off the chains. The flop count at ``SURVIVORS`` = 8 is
-estimated below, to be replaced by the count from synthesis.
+Every flop is a scan flop except 14 flops of the synchronizers and the reset
+catch stages, which stay plain and off the chains. The reset synchronizers are
+bypassed by ``scan_mode``. The scan flops are stitched into 16 chains of at
+most 500, ordered by location, and each chain holds one clock domain. The
+chains at ``SURVIVORS`` = 6 are listed below.
 
-=============================================================  ==============
-Group                                                          Flops
-=============================================================  ==============
-Slot windows, 8 x 192                                          1,536
-Slot costs, sums and flags, 8 x 89, and D                      732
-Candidate rates, 8 x 3 x 20, end-of-block rates 3 x 20         540
-Parent pointers and pipeline control of the rate exchange      60
-Coefficient, scan and distortion pipeline                      370
-End-of-block cost array, 86 x 16                               1,376
-Input beat register, two headers, counters                     250
-Traceback lanes and write registers (192 + 256 + 80)           528
-Traceback reader and output                                    260
-Core configuration copy, fallback counter, access unit         215
-Core control (walker, ring pointers, block counters)           150
-Core domain total                                              about 6,020
-Fabric domain (AHB-Lite slave, registers, LO_HOLD, samples)    about 270
-=============================================================  ==============
+========  ======  ==============  =====
+Clock     Chains  Flops a chain   Flops
+========  ======  ==============  =====
+core_clk  15      382 or 383      5,731
+fab_clk   1       170             170
+Total     16                      5,901
+========  ======  ==============  =====
 
-The fabric domain takes one chain and the core domain 15 chains, 7,500 flops of
-room for about 6,020, a margin of about 20%. At ``SURVIVORS`` = 10 the core
-count grows by about 690 flops and still fits.
+The core chains have room for 7,500 flops, a margin of about 24%. At
+``SURVIVORS`` = 10 synthesis counts 7,439 registers in all
+(``runs/r02_survivors.rst``), which still fit.
 
 11.2 Clock gating
 -----------------
@@ -750,8 +840,10 @@ period is still caught. ``scan_mode`` selects the raw reset instead.
 ``coef_ready`` and ``lvl_valid`` are ANDed with the inverted core reset, so no
 transfer is accepted while the logic behind the port is in reset. The fabric
 domain holds ``CORE_UP``, two flops cleared asynchronously by the raw
-``core_rst_n`` followed by two plain ``fab_clk`` flops. While it is low, every
-AHB-Lite access that needs the core gets an ERROR response.
+``core_rst_n`` followed by two plain ``fab_clk`` flops. It falls on the second
+``fab_clk`` edge after ``core_rst_n`` falls and rises on the fourth edge after
+it rises, and ``scan_mode`` bypasses it like the reset synchronizers. While it
+is low, every AHB-Lite access that needs the core gets an ERROR response.
 
 The domains cross only through two-flop synchronizers (``rdoq_sync``). The
 crossing signals are listed below. The data that goes with them (table words,
@@ -775,12 +867,13 @@ contents. The fallback counter clears. The register file is not touched.
 
 A fabric reset alone returns the register file to its reset values. Blocks in
 flight finish on the configuration the core already holds, because the core
-copies the configuration only when it sees HOLD fall. If HOLD was set, the
-reset clears it, the core sees it fall and copies the reset values, so blocks
-taken afterwards run with zero threshold, bit cost and shift until the
-configuration is written again. The tables and the end-of-block array keep their
-contents. The port behaviour of both resets is given in ``doc/interface.rst``,
-section 8.
+copies the configuration only when it sees HOLD fall while it is idle. If HOLD
+was set and the core is idle, the reset clears HOLD, the core sees it fall and
+copies the reset values, so blocks taken afterwards run with zero threshold,
+bit cost and shift until the configuration is written again. If blocks are
+still in flight, no copy is made. The tables and the end-of-block array keep
+their contents. The port behaviour of both resets is given in
+``doc/interface.rst``, section 8.
 
 
 12. Reference documents
