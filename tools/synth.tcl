@@ -47,6 +47,13 @@ set_dont_use {DFFHQx4_* DFFLQx4_* SDF*}
 # lower metals
 set_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_*}
 
+# SLVT gates of three or more inputs are kept out, since the late kit update
+# bans them and their LVT twins slow the survivor loop beyond what an ECO can
+# repair. The build writes the list from the kit.
+set handle [open $::env(SLVT_WIDE_CELLS)]
+set_dont_use [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
+close $handle
+
 # ============================================================================
 # Design
 # ============================================================================
@@ -71,7 +78,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # same estimated slack and 2% fewer cells.
 set_layout_estimate -figures {leak_price 0.15}
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it
+# is. Without them eqcheck had no answer on the scan netlist after 6.5
+# minutes; with them it proved it in 21 s.
+synthesize -stages $report_dir/stages
 
 write_netlist $netlist
 

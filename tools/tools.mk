@@ -17,5 +17,16 @@ synthesis_summary = grep -E "^(cells|registers|area) " $(1)/synth_results.txt
 # Place and route, and checks on its databases: $(call pnr,script,log)
 pnr = laypnr -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
+# GDS from a DEF with the kit's cells: $(call stream,script,DEF,GDS,log)
+PYTHON_EXE ?= python3
+stream = $(PYTHON_EXE) $(1) $(2) $(3) > $(4) 2>&1
+
 # Pictures from a DEF: $(call view,script,log)
 view = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+
+# Four-state simulation of a file list: $(call simulate,top,file list,log)
+simulate = tools/simulate.sh $(1) $(2) > $(3) 2>&1
+
+# Equivalence of a scan-stitched netlist and the RTL, proved in a real
+# folder: $(call equivalence,folder,netlist,synthesis stages,RTL files)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(FLOW_THREADS) $(4)
