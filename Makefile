@@ -4,7 +4,10 @@
 
 SHELL := /bin/bash
 
+include flow/vt_plan.mk
 include flow/flow.mk
+include flow/kit_update.mk
+include flow/verify.mk
 
 SIGNOFF_CONFIG = signoff/rdoq.toml
 SIGNOFF_DIR    = build/signoff
@@ -16,7 +19,7 @@ SIGNOFF_DIR    = build/signoff
 # ============================================================================
 
 # The test command of the README and of CI
-test: model-test vectors-check signoff-ci ci-flow early
+test: model-test vectors-check signoff-ci ci-flow eqcheck scan-sim xprop early
 
 model-test:
 	python3 -m pytest -q model/
@@ -28,7 +31,7 @@ bench:
 	bash tb/run_bench.sh build/bench
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_DIR)/ci
 
 # ============================================================================
 # Sign-off

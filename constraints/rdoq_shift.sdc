@@ -91,25 +91,29 @@ set_false_path -hold -from [get_ports fab_rst_n]  -to [get_cells u_fab_reset.cat
 # Crossings between core_clk and fab_clk
 # ============================================================================
 
+# The bounds start at the registers of the other clock. Here the bypassed
+# core reset reaches fabric registers from its port, whose input delay is on
+# core_clk, and that path is held to its port budget instead.
+
 # Two-flop synchronizers into the core (HOLD, table request). They stay off
 # the chains and keep their functional input in this mode; the first stage
 # may go metastable, so only the wire and gate delay to it is bounded.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cells {u_access.u_hold_sync.stage1* u_access.u_request_sync.stage1*}]
-set_false_path -hold                     -from [get_clocks fab_clk] -to [get_cells {u_access.u_hold_sync.stage1* u_access.u_request_sync.stage1*}]
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock fab_clk] -to [get_cells {u_access.u_hold_sync.stage1* u_access.u_request_sync.stage1*}]
+set_false_path -hold                     -from [all_registers -clock fab_clk] -to [get_cells {u_access.u_hold_sync.stage1* u_access.u_request_sync.stage1*}]
 
 # Two-flop synchronizers into the fabric (IDLE, table acknowledge)
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_ahb.u_idle_sync.stage1* u_ahb.u_acknowledge_sync.stage1*}]
-set_false_path -hold                     -from [get_clocks core_clk] -to [get_cells {u_ahb.u_idle_sync.stage1* u_ahb.u_acknowledge_sync.stage1*}]
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_cells {u_ahb.u_idle_sync.stage1* u_ahb.u_acknowledge_sync.stage1*}]
+set_false_path -hold                     -from [all_registers -clock core_clk] -to [get_cells {u_ahb.u_idle_sync.stage1* u_ahb.u_acknowledge_sync.stage1*}]
 
 # Configuration and table access words into the core. The fabric holds them
 # static from before the synchronized HOLD fall or table request that loads
 # them until after the acknowledge, so they are sampled at least two core
 # cycles after their last change. The bound keeps their skew within a cycle.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cells {u_access.cfg_* u_access.access_*}]
-set_false_path -hold                     -from [get_clocks fab_clk] -to [get_cells {u_access.cfg_* u_access.access_*}]
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock fab_clk] -to [get_cells {u_access.cfg_* u_access.access_*}]
+set_false_path -hold                     -from [all_registers -clock fab_clk] -to [get_cells {u_access.cfg_* u_access.access_*}]
 
 # Table read word and fallback count into the fabric. The core holds the read
 # word from before its acknowledge until the next request, and the count
 # while held idle, when the fabric samples it.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_ahb.transfer_data* u_ahb.fallback_copy*}]
-set_false_path -hold                     -from [get_clocks core_clk] -to [get_cells {u_ahb.transfer_data* u_ahb.fallback_copy*}]
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_cells {u_ahb.transfer_data* u_ahb.fallback_copy*}]
+set_false_path -hold                     -from [all_registers -clock core_clk] -to [get_cells {u_ahb.transfer_data* u_ahb.fallback_copy*}]

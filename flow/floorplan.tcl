@@ -106,8 +106,8 @@ set survivors          [llength $base_tables]
 if {[llength $coefficient_macros] != 2 || [llength $traceback_macros] != 2} {
     error "expected two coefficient and two traceback macros"
 }
-if {[llength $range_tables] != $survivors || $survivors % 4 != 0} {
-    error "expected one base and one range table per survivor, in groups of four"
+if {[llength $range_tables] != $survivors || $survivors % 2 != 0} {
+    error "expected one base and one range table per survivor, an even number of survivors"
 }
 
 foreach inst $base_tables  { dict set base_of  [slot_of $inst] $inst }
@@ -144,23 +144,34 @@ proc width_of {inst} {
     expr {double([[$inst getMaster] getWidth]) / $dbu}
 }
 
-# A pair of table columns, pins facing a shared channel: base table on top,
+# One table column, pins facing east (MY) or west (R0): base table on top,
 # range table below
-proc place_column_pair {x left right} {
-    global base_of range_of stack_gap pin_channel dbu
-    foreach slot [list $left $right] orientation {MY R0} {
-        set base  [dict get $base_of $slot]
-        set range [dict get $range_of $slot]
-        set top   [place_north $base $x $orientation]
-        set range_height [expr {double([[$range getMaster] getHeight]) / $dbu}]
-        place_at $range $x [expr {$top - $stack_gap - $range_height}] $orientation
-        set x [expr {$x + [width_of $base] + $pin_channel}]
-    }
-    expr {$x - $pin_channel}
+proc place_column {x slot orientation} {
+    global base_of range_of stack_gap dbu
+    set base  [dict get $base_of $slot]
+    set range [dict get $range_of $slot]
+    set top   [place_north $base $x $orientation]
+    set range_height [expr {double([[$range getMaster] getHeight]) / $dbu}]
+    place_at $range $x [expr {$top - $stack_gap - $range_height}] $orientation
+    expr {$x + [width_of $base]}
 }
 
+# A pair of table columns, pins facing a shared channel
+proc place_column_pair {x left right} {
+    global pin_channel
+    set x [expr {[place_column $x $left MY] + $pin_channel}]
+    place_column $x $right R0
+}
+
+# Each half of the slots stands in pairs of columns. With an odd count per
+# half, the column next to the survivor band stands alone and faces the band,
+# whose logic then serves its pins.
+set half_slots   [expr {$survivors / 2}]
+set half_pairs   [expr {$half_slots / 2}]
+set half_single  [expr {$half_slots % 2}]
 set column_width [width_of [dict get $base_of 0]]
-set half_width   [expr {($survivors / 2) * $column_width + ($survivors / 4) * $pin_channel + ($survivors / 4 - 1) * $back_gap}]
+set half_width   [expr {$half_slots * $column_width + $half_pairs * $pin_channel \
+                            + ($half_pairs + $half_single - 1) * $back_gap}]
 set coefficient_width [expr {[width_of [lindex $coefficient_macros 0]] + [width_of [lindex $coefficient_macros 1]] + $pin_channel}]
 set traceback_width   [expr {[width_of [lindex $traceback_macros 0]] + [width_of [lindex $traceback_macros 1]] + $pin_channel}]
 
@@ -180,13 +191,21 @@ place_north $east $x R0
 set x [expr {$x + [width_of $east] + $back_gap}]
 
 # Table columns of slots 0 to S/2-1 west of the survivor band
-for {set slot 0} {$slot < $survivors / 2} {incr slot 2} {
+for {set pair 0} {$pair < $half_pairs} {incr pair} {
+    set slot [expr {2 * $pair}]
     set x [expr {[place_column_pair $x $slot [expr {$slot + 1}]] + $back_gap}]
+}
+if {$half_single} {
+    set x [expr {[place_column $x [expr {$half_slots - 1}] MY] + $back_gap}]
 }
 set x [expr {$x - $back_gap + $survivor_band}]
 
 # Table columns of slots S/2 to S-1 east of it
-for {set slot [expr {$survivors / 2}]} {$slot < $survivors} {incr slot 2} {
+if {$half_single} {
+    set x [expr {[place_column $x $half_slots R0] + $back_gap}]
+}
+for {set pair 0} {$pair < $half_pairs} {incr pair} {
+    set slot [expr {$half_slots + $half_single + 2 * $pair}]
     set x [expr {[place_column_pair $x $slot [expr {$slot + 1}]] + $back_gap}]
 }
 

@@ -21,10 +21,19 @@ FLOORPLAN_DB  = $(BLOCK_DIR)/floorplan/rdoq_floorplan.odb
 PDN_DB        = $(BLOCK_DIR)/pdn/rdoq_pdn.odb
 SCAN_DB       = $(BLOCK_DIR)/scan/rdoq_scan.odb
 PLACE_DB      = $(BLOCK_DIR)/place/rdoq_place.odb
+CTS_DB        = $(BLOCK_DIR)/cts/rdoq_cts.odb
+ROUTE_DB      = $(BLOCK_DIR)/route/rdoq_route.odb
+FINAL_DB      = $(BLOCK_DIR)/final/rdoq_final.odb
+FINAL_GDS     = $(BLOCK_DIR)/final/rdoq_final.gds
+HANDOFF_DIR   = $(BLOCK_DIR)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rdoq.gds rdoq.lef rdoq_slow.lib rdoq_fast.lib rdoq.v \
+                  rdoq_slow.spef rdoq_fast.spef rdoq_func.sdc rdoq_shift.sdc)
+FLOW_REPORTS  = flow/reports.tcl
+FLOW_REGIONS  = flow/regions.tcl
 
 export BLOCK_DIR FUNC_SDC
 
-.PHONY: synth floorplan pdn scan place ci-flow check-constraints check-layout check-place check-slvt pictures early flow-clean
+.PHONY: synth floorplan pdn scan place cts route final gds handoff clock-report ci-flow check-constraints check-layout check-place check-slvt pictures early flow-clean
 
 # ============================================================================
 # Stages
@@ -35,6 +44,11 @@ floorplan: $(FLOORPLAN_DB)
 pdn:       $(PDN_DB)
 scan:      $(SCAN_DB)
 place:     $(PLACE_DB)
+cts:       $(CTS_DB)
+route:     $(ROUTE_DB)
+final:     $(FINAL_DB)
+gds:       $(FINAL_GDS)
+handoff:   $(HANDOFF_VIEWS)
 
 # build/ may be a link to a folder that does not exist yet
 make_folder = mkdir -p "$$(readlink -m $(1))"
@@ -46,7 +60,7 @@ define run_stage
 	@$(call pnr,flow/$(1).tcl,$(LOG_DIR)/$(1).log) || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS)
 	@$(call make_folder,$(LOG_DIR))
 	@$(call make_folder,$(BLOCK_DIR)/synth)
 	@echo "stage synthesis"
@@ -67,6 +81,78 @@ $(SCAN_DB): $(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES)
 $(PLACE_DB): $(SCAN_DB) flow/place.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)
 	$(call run_stage,place)
 	@cat $(BLOCK_DIR)/place/place_slack.txt
+
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)
+	$(call run_stage,cts)
+	@grep -E "^Clock" $(LOG_DIR)/cts.log | grep -v " on " || true
+	@cat $(BLOCK_DIR)/cts/cts_slack.txt
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)
+	$(call run_stage,route)
+	@cat $(BLOCK_DIR)/route/repaired_slack.txt
+	@grep -E "^\[INFO DRT-9[0-9]*\].*violation|Total number of violations" $(LOG_DIR)/route.log | tail -1 || true
+
+$(FINAL_DB): $(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC)
+	$(call run_stage,final)
+	@cat $(BLOCK_DIR)/final/final_slack.txt
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	@echo "stage gds"
+	@$(call stream,flow/gds.py,$(BLOCK_DIR)/final/rdoq_final.def,$@,$(LOG_DIR)/gds.log) || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Liberty of each corner from its own session, with constraints that have
+# no driving cell on the ports
+$(HANDOFF_DIR)/rdoq_views.sdc: $(FUNC_SDC)
+	@$(call make_folder,$(HANDOFF_DIR))
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq.lef: $(FINAL_DB) $(HANDOFF_DIR)/rdoq_views.sdc flow/views.tcl $(FLOW_LIBRARIES)
+	@echo "views slow"
+	@VIEW_CORNER=slow VIEW_SDC=$(HANDOFF_DIR)/rdoq_views.sdc $(call pnr,flow/views.tcl,$(LOG_DIR)/views_slow.log) || { tail -20 $(LOG_DIR)/views_slow.log; exit 1; }
+
+$(HANDOFF_DIR)/rdoq_fast.lib: $(FINAL_DB) $(HANDOFF_DIR)/rdoq_views.sdc flow/views.tcl $(FLOW_LIBRARIES)
+	@echo "views fast"
+	@VIEW_CORNER=fast VIEW_SDC=$(HANDOFF_DIR)/rdoq_views.sdc $(call pnr,flow/views.tcl,$(LOG_DIR)/views_fast.log) || { tail -20 $(LOG_DIR)/views_fast.log; exit 1; }
+
+# The kit has one set of extraction rules, so both corners carry one SPEF
+$(HANDOFF_DIR)/rdoq_slow.spef $(HANDOFF_DIR)/rdoq_fast.spef: $(FINAL_DB)
+	@$(call make_folder,$(HANDOFF_DIR))
+	cp $(BLOCK_DIR)/final/rdoq_final.spef $@
+
+$(HANDOFF_DIR)/rdoq.gds: $(FINAL_GDS)
+	@$(call make_folder,$(HANDOFF_DIR))
+	cp $< $@
+
+$(HANDOFF_DIR)/rdoq.v: $(FINAL_DB)
+	@$(call make_folder,$(HANDOFF_DIR))
+	cp $(BLOCK_DIR)/final/rdoq_final.v $@
+
+$(HANDOFF_DIR)/rdoq_func.sdc: $(FINAL_DB)
+	@$(call make_folder,$(HANDOFF_DIR))
+	cp $(BLOCK_DIR)/final/rdoq_final.sdc $@
+
+$(HANDOFF_DIR)/rdoq_shift.sdc: $(SHIFT_SDC)
+	@$(call make_folder,$(HANDOFF_DIR))
+	cp $< $@
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Insertion delay and skew per clock and region, and the SRAM clock offsets,
+# on the extracted final layout at each corner
+clock-report: $(FINAL_DB) scripts/clock_report.tcl $(FLOW_REGIONS)
+	@for corner in slow fast; do \
+	    LAYOUT=$(FINAL_DB) CORNER=$$corner SDC=$(FUNC_SDC) SPEF=$(BLOCK_DIR)/final/rdoq_final.spef \
+	        REPORT=$(BLOCK_DIR)/final/clock_$$corner.txt $(call pnr,scripts/clock_report.tcl,$(LOG_DIR)/clock_$$corner.log) \
+	        || { tail -5 $(LOG_DIR)/clock_$$corner.log; exit 1; }; \
+	    cat $(BLOCK_DIR)/final/clock_$$corner.txt; \
+	done
 
 # ============================================================================
 # Checks

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# libraries.tcl  Kit views, slow corner and wire values
+# libraries.tcl  Kit views, timing corners and wire values
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -21,7 +21,7 @@ foreach macro $macro_names {
 }
 
 # ============================================================================
-# Timing views, slow corner
+# Timing views
 # ============================================================================
 
 # Scripts that only look at a DEF set physical_only and stop here
@@ -29,19 +29,51 @@ if {[info exists ::physical_only] && $::physical_only} {
     return
 }
 
-foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+# The slow corner alone until the clock tree. From the tree on, a stage sets
+# timing_corners to {slow fast} before sourcing this file, for hold at FF.
+# The SRAMs have one view, read in both corners.
+if {![info exists ::timing_corners]} {
+    set ::timing_corners slow
 }
-foreach macro $macro_names {
-    read_liberty $lib_dir/$macro.lib
+set process_of [dict create slow SS fast FF]
+
+proc read_corner_liberty {corner file} {
+    if {[llength $::timing_corners] > 1} {
+        read_liberty -corner $corner $file
+    } else {
+        read_liberty $file
+    }
+}
+
+if {[llength $::timing_corners] > 1} {
+    define_corners {*}$::timing_corners
+}
+# Releases of each family as the platform names them; the kit also holds a
+# later RVT FF release of SIMPLE, which is not used
+set release_of [dict create AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120]
+
+foreach corner $::timing_corners {
+    set process [dict get $process_of $corner]
+    foreach vt {LVT RVT SLVT} {
+        dict for {family release} $release_of {
+            read_corner_liberty $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_$release.lib.gz
+        }
+        read_corner_liberty $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach macro $macro_names {
+        read_corner_liberty $corner $lib_dir/$macro.lib
+    }
 }
 
 # Same bans as synthesis, but scan flops are allowed: the scan stage swaps
 # them in and repair sizes them
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# SLVT gates of three or more inputs, as in synthesis; the late kit update
+# bans them
+set handle [open $::env(SLVT_WIDE_CELLS)]
+set_dont_use [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
+close $handle
 
 # ============================================================================
 # Wires

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global route, repair, fill and detailed route
+# ----------------------------------------------------------------------------
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set block_dir $::env(BLOCK_DIR)
+set stage_dir $block_dir/route
+file mkdir $stage_dir
+
+read_db $block_dir/cts/rdoq_cts.odb
+set clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set_wire_rc -clock -layer M5
+
+# Signals on M2 to M7, never on M8 and M9, which carry the power mesh. The
+# clock trunk and the upper levels of the trees, which reach no register,
+# stay on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# An overflow stops the stage; the congestion report then shows where
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+stage_reports $stage_dir global_route
+
+# ============================================================================
+# Clock balance on global routes
+# ============================================================================
+
+# The regions were balanced on placement estimates, and the routed trunk and
+# trees come out faster in some regions than in others. The earlier regions
+# get more delay in front of their taps; the repair below legalizes it.
+set estimate_source -global_routing
+source [file join [file dirname [info script]] regions.tcl]
+balance_regions
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Setup keeps a margin for extraction, hold one for the fast corner's
+# extracted wires; repairs that move cells are legalized and routed again
+set setup_margin 20
+set hold_margin  15
+
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
+
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $stage_dir/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+stage_reports $stage_dir repaired
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's technology LEF states no antenna rules, so this finds nothing
+# on ASAP7; it stays so that a rule set that has them is repaired
+set antenna_violations [check_antennas -report_file $stage_dir/antenna_global.rpt]
+if {$antenna_violations > 0} {
+    repair_antennas -jumper_only
+    check_antennas -report_file $stage_dir/antenna_repaired.rpt
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Every row gap is filled before the detailed route, so that the router sees
+# the decap cells' rails. The filler takes the threshold voltage of its
+# neighbours, so each kind is named in all three. Synthesis bans *xp* cells,
+# so the half-site filler is named here.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${kind}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+    -output_drc $stage_dir/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+
+check_antennas -report_file $stage_dir/antenna_detailed.rpt
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $stage_dir/rdoq_route.odb
+write_def $stage_dir/rdoq_route.def

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# verify.mk  Scan shift, unknown-value and equivalence checks
+# ----------------------------------------------------------------------------
+
+ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)
+include flow/flow.mk
+endif
+
+VERIFY_DIR    = $(BLOCK_DIR)/verify
+STAGE_NETLIST = $(BLOCK_DIR)/scan/rdoq_scan.v
+CHAIN_REPORT  = $(BLOCK_DIR)/scan/scan_chains.txt
+SYNTH_STAGES  = $(BLOCK_DIR)/synth/stages
+XPROP_BENCH   = tests/xprop/rdoq_xprop_tb.sv
+
+# Netlists under test: the scan stage's by default, or a later one
+SCAN_NETLIST        ?= $(STAGE_NETLIST)
+EQUIVALENCE_NETLIST ?= $(STAGE_NETLIST)
+
+# Kit cells that the RTL places by name, and the Liberty of their models
+RTL_KIT_CELLS = $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(RTL_FILES)))
+CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
+CELL_LIBERTY  = $(foreach family,$(CELL_FAMILIES),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_*VT_SS_nldm_*.lib*))
+
+.PHONY: scan-sim xprop eqcheck
+
+# The scan stage writes its netlist and chain report with its database
+$(STAGE_NETLIST) $(CHAIN_REPORT): $(SCAN_DB) ;
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+# A later netlist is also held to the chain order of the scan stage's
+scan-sim: $(SCAN_NETLIST) $(CHAIN_REPORT)
+	@$(call make_folder,$(VERIFY_DIR)/scan_sim)
+	@tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(CHAIN_REPORT) $$(readlink -m $(VERIFY_DIR)/scan_sim) \
+	    $(filter-out $(SCAN_NETLIST),$(STAGE_NETLIST))
+
+# ============================================================================
+# Unknown control outputs after reset
+# ============================================================================
+
+xprop: $(RTL_FILES) $(XPROP_BENCH)
+	@$(call make_folder,$(VERIFY_DIR)/xprop)
+	@tclsh scripts/cell_models.tcl $(VERIFY_DIR)/xprop/cell_models.v "$(RTL_KIT_CELLS)" $(CELL_LIBERTY)
+	@printf '%s\n' "-y $(RTL_DIR)" "-y tb/models" "+libext+.v" \
+	    $(VERIFY_DIR)/xprop/cell_models.v $(XPROP_BENCH) > $(VERIFY_DIR)/xprop/files.f
+	@$(call simulate,rdoq_xprop_tb,$(VERIFY_DIR)/xprop/files.f,$(VERIFY_DIR)/xprop/xprop.log); \
+	    status=$$?; \
+	    grep -E "^(FIGURE|ERROR|XPROP)|Error|error" $(VERIFY_DIR)/xprop/xprop.log | head -20; \
+	    if [ $$status -ne 0 ] || ! grep -q "^XPROP PASS" $(VERIFY_DIR)/xprop/xprop.log; then \
+	        echo "xprop failed (exit $$status), see $(VERIFY_DIR)/xprop/xprop.log"; \
+	        exit 1; \
+	    fi
+
+# ============================================================================
+# Equivalence of the last CI netlist and the RTL
+# ============================================================================
+
+eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES)
+	@$(call make_folder,$(VERIFY_DIR)/equivalence)
+	@tclsh scripts/remove_output_port.tcl $(EQUIVALENCE_NETLIST) scan_out $(VERIFY_DIR)/equivalence_netlist.v
+	@$(call equivalence,$$(readlink -m $(VERIFY_DIR)/equivalence),$(VERIFY_DIR)/equivalence_netlist.v,$(SYNTH_STAGES),$(RTL_FILES)) \
+	    || { echo "equivalence check failed, see $(VERIFY_DIR)/equivalence/run.log"; exit 1; }
