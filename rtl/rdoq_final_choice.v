@@ -12,10 +12,10 @@ module rdoq_final_choice #(
     input  wire [SURVIVORS*30-1:0] acc_dist,
     input  wire [15:0]             zero_block_cost,
     input  wire [15:0]             coded_block_cost,
-    output reg  [3:0]              final_slot,
-    output reg  [10:0]             final_eob,
-    output reg  [23:0]             final_rate,
-    output wire [31:0]             final_dist
+    output reg  [3:0]              chosen_slot,
+    output reg  [10:0]             chosen_eob,
+    output reg  [23:0]             chosen_rate,
+    output wire [31:0]             chosen_dist
 );
 
     localparam [23:0] RATE_MAX = 24'hFFFFFF;
@@ -43,27 +43,28 @@ module rdoq_final_choice #(
         .WIDTH (21)
     ) u_least (
         .value (total),
+        .top   ({SURVIVORS{1'b0}}),
         .valid (slot_valid),
         .least (least)
     );
 
-    reg [29:0] chosen_dist;
+    reg [29:0] path_dist;
 
     integer n;
     always @* begin
-        final_slot = 4'd0;
-        final_eob  = 11'd0;
-        final_rate = 24'd0;
-        chosen_dist       = 30'd0;
+        chosen_slot = 4'd0;
+        chosen_eob  = 11'd0;
+        chosen_rate = 24'd0;
+        path_dist   = 30'd0;
         for (n = 0; n < SURVIVORS; n = n + 1) begin
-            final_slot = final_slot | ({4{least[n]}} & n[3:0]);
-            final_eob  = final_eob | ({11{least[n]}} & eob[n*11 +: 11]);
-            final_rate = final_rate | ({24{least[n]}} & rate_with_end[n*24 +: 24]);
-            chosen_dist       = chosen_dist | ({30{least[n]}} & acc_dist[n*30 +: 30]);
+            chosen_slot = chosen_slot | ({4{least[n]}} & n[3:0]);
+            chosen_eob  = chosen_eob | ({11{least[n]}} & eob[n*11 +: 11]);
+            chosen_rate = chosen_rate | ({24{least[n]}} & rate_with_end[n*24 +: 24]);
+            path_dist   = path_dist | ({30{least[n]}} & acc_dist[n*30 +: 30]);
         end
     end
 
     // A path's distortion stays below 1024 * 2^20, so 30 bits never saturate
-    assign final_dist = {2'd0, chosen_dist};
+    assign chosen_dist = {2'd0, path_dist};
 
 endmodule

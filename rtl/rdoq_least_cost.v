@@ -6,11 +6,14 @@ module rdoq_least_cost #(
     parameter WIDTH = 20
 ) (
     input  wire [COUNT*WIDTH-1:0] value,
+    input  wire [COUNT-1:0]       top,     // value stands for the maximum
     input  wire [COUNT-1:0]       valid,
     output wire [COUNT-1:0]       least
 );
 
-    // not_above[a*COUNT+b], a < b: value a is not above value b
+    // not_above[a*COUNT+b], a < b: value a is not above value b. A value
+    // flagged top compares as the maximum whatever its bits, which keeps the
+    // saturation multiplexer off the compare path.
     wire [COUNT*COUNT-1:0] not_above;
 
     genvar a;
@@ -19,7 +22,8 @@ module rdoq_least_cost #(
         for (a = 0; a < COUNT; a = a + 1) begin : g_row
             for (b = 0; b < COUNT; b = b + 1) begin : g_column
                 if (a < b) begin : g_compare
-                    assign not_above[a*COUNT+b] = value[a*WIDTH +: WIDTH] <= value[b*WIDTH +: WIDTH];
+                    assign not_above[a*COUNT+b] = top[b]
+                                                | (~top[a] & (value[a*WIDTH +: WIDTH] <= value[b*WIDTH +: WIDTH]));
                 end else begin : g_none
                     assign not_above[a*COUNT+b] = 1'b0;
                 end

@@ -8,9 +8,7 @@ module rdoq_rate_exchange #(
     input  wire                           rate_clk,
     input  wire                           init_step,
     input  wire [SURVIVORS*SURVIVORS-1:0] next_parent,   // live, one-hot per new slot
-    input  wire [SURVIVORS-1:0]           next_nonzero,  // live
     input  wire [SURVIVORS*56-1:0]        table_rates,
-    input  wire [39:0]                    zero_rates,
     output reg  [SURVIVORS*56-1:0]        rates
 );
 
@@ -34,59 +32,49 @@ module rdoq_rate_exchange #(
         end
     endfunction
 
-    integer y;
+    integer slot;
     always @(posedge state_clk) begin
-        for (y = 0; y < SURVIVORS; y = y + 1) begin
-            pointer[y*POINTER_BITS +: POINTER_BITS] <= init_step ? {POINTER_BITS{1'b0}}
-                                                     : encode(next_parent[y*SURVIVORS +: SURVIVORS]);
+        for (slot = 0; slot < SURVIVORS; slot = slot + 1) begin
+            pointer[slot*POINTER_BITS +: POINTER_BITS] <= init_step ? {POINTER_BITS{1'b0}}
+                                                        : encode(next_parent[slot*SURVIVORS +: SURVIVORS]);
         end
     end
 
-    // Route by the registered pointers, then by the live selection; a slot
-    // whose path has no nonzero level takes the all-zero path's rates
+    // Route by the registered pointers first, while the live selection
+    // settles, then by the live selection: only one multiplexer follows it
     wire [SURVIVORS*56-1:0] routed;
     reg  [SURVIVORS*56-1:0] next_rates;
 
-    genvar x;
-    genvar j;
+    genvar y;
     generate
-        for (x = 0; x < SURVIVORS; x = x + 1) begin : g_route
+        for (y = 0; y < SURVIVORS; y = y + 1) begin : g_route
             wire [POINTER_BITS-1:0] source;
-            wire [SURVIVORS*56-1:0] terms;
+            reg  [55:0]             picked;
 
-            assign source = pointer[x*POINTER_BITS +: POINTER_BITS];
+            assign source = pointer[y*POINTER_BITS +: POINTER_BITS];
 
-            for (j = 0; j < SURVIVORS; j = j + 1) begin : g_term
-                localparam [POINTER_BITS-1:0] INDEX = j;
-
-                assign terms[j*56 +: 56] = {56{source == INDEX}} & table_rates[j*56 +: 56];
+            integer n;
+            always @* begin
+                picked = 56'd0;
+                for (n = 0; n < SURVIVORS; n = n + 1) begin
+                    picked = picked | ({56{source == n[POINTER_BITS-1:0]}} & table_rates[n*56 +: 56]);
+                end
             end
 
-            assign routed[x*56 +: 56] = or_reduce(terms);
+            assign routed[y*56 +: 56] = picked;
         end
     endgenerate
 
-    function [55:0] or_reduce;
-        input [SURVIVORS*56-1:0] terms;
-        integer n;
-        begin
-            or_reduce = 56'd0;
-            for (n = 0; n < SURVIVORS; n = n + 1) begin
-                or_reduce = or_reduce | terms[n*56 +: 56];
-            end
-        end
-    endfunction
-
-    integer n;
+    integer x;
     integer k;
     reg [55:0] chosen;
     always @* begin
-        for (n = 0; n < SURVIVORS; n = n + 1) begin
+        for (x = 0; x < SURVIVORS; x = x + 1) begin
             chosen = 56'd0;
             for (k = 0; k < SURVIVORS; k = k + 1) begin
-                chosen = chosen | ({56{next_parent[n*SURVIVORS+k]}} & routed[k*56 +: 56]);
+                chosen = chosen | ({56{next_parent[x*SURVIVORS+k]}} & routed[k*56 +: 56]);
             end
-            next_rates[n*56 +: 56] = next_nonzero[n] ? chosen : {16'd0, zero_rates};
+            next_rates[x*56 +: 56] = chosen;
         end
     end
 

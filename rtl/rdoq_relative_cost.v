@@ -8,6 +8,8 @@ module rdoq_relative_cost (
     input  wire [19:0] distortion,
     input  wire [19:0] threshold,
     output wire [19:0] value,
+    output wire [19:0] raw,              // low bits of the unsaturated sum
+    output wire        top,              // value is the saturated maximum
     output wire        below
 );
 
@@ -64,7 +66,9 @@ module rdoq_relative_cost (
     // Saturating value
     // The true sum is below 3 * 2^20, so 22 bits hold it exactly.
     assign total = total_sum[21:0] + total_carry[21:0];
-    assign value = (saturated | total[21] | total[20]) ? MAX_COST : total[19:0];
+    assign raw   = total[19:0];
+    assign top   = saturated | total[21] | total[20] | (&total[19:0]);
+    assign value = top ? MAX_COST : total[19:0];
 
     // Sign of the margin: a carry chain, no sum bits
     assign margin_carry_high = margin_sum[21:0] > ~margin_carry[21:0];

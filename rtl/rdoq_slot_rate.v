@@ -15,8 +15,9 @@ module rdoq_slot_rate (
 
     assign range_cost3 = range_word[63:48];
 
-    // Base cost, three quotient terms, tail cost and literal cost as one
-    // carry-save sum; the whole fits in 21 bits
+    // Base cost, quotient terms, tail cost and literal cost as one
+    // carry-save sum; the whole fits in 21 bits. A quotient of 4 comes with
+    // no other quotient bit, so it shares a term with the quotient's bit 0.
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_choice
@@ -24,9 +25,8 @@ module rdoq_slot_rate (
             reg  [15:0] symbol_cost;
             reg  [15:0] tail_cost;
             wire [20:0] term_symbol;
-            wire [20:0] term_once;
+            wire [20:0] term_odd;
             wire [20:0] term_twice;
-            wire [20:0] term_four;
             wire [20:0] term_tail;
             wire [20:0] term_literal;
             wire [20:0] sum1;
@@ -35,8 +35,6 @@ module rdoq_slot_rate (
             wire [20:0] carry2;
             wire [20:0] sum3;
             wire [20:0] carry3;
-            wire [20:0] sum4;
-            wire [20:0] carry4;
             wire [20:0] total;
 
             assign code = choice_code[8*c +: 8];
@@ -56,22 +54,47 @@ module rdoq_slot_rate (
             end
 
             assign term_symbol  = {5'd0, symbol_cost};
-            assign term_once    = code[2] ? {5'd0, range_cost3} : 21'd0;
+            assign term_odd     = code[4] ? {3'd0, range_cost3, 2'b00}
+                                : code[2] ? {5'd0, range_cost3}
+                                :           21'd0;
             assign term_twice   = code[3] ? {4'd0, range_cost3, 1'b0} : 21'd0;
-            assign term_four    = code[4] ? {3'd0, range_cost3, 2'b00} : 21'd0;
             assign term_tail    = code[7] ? {5'd0, tail_cost} : 21'd0;
             assign term_literal = literal_costs[21*c +: 21];
 
-            rdoq_carry_save #(.WIDTH (21)) u_first  (.a (term_symbol), .b (term_once), .c (term_twice),
-                                                     .carry_in (1'b0), .sum (sum1), .carry (carry1));
-            rdoq_carry_save #(.WIDTH (21)) u_second (.a (term_four), .b (term_tail), .c (term_literal),
-                                                     .carry_in (1'b0), .sum (sum2), .carry (carry2));
-            rdoq_carry_save #(.WIDTH (21)) u_third  (.a (sum1), .b (carry1), .c (sum2),
-                                                     .carry_in (1'b0), .sum (sum3), .carry (carry3));
-            rdoq_carry_save #(.WIDTH (21)) u_fourth (.a (sum3), .b (carry3), .c (carry2),
-                                                     .carry_in (1'b0), .sum (sum4), .carry (carry4));
+            rdoq_carry_save #(
+                .WIDTH (21)
+            ) u_first (
+                .a        (term_symbol),
+                .b        (term_odd),
+                .c        (term_twice),
+                .carry_in (1'b0),
+                .sum      (sum1),
+                .carry    (carry1)
+            );
 
-            assign total = sum4 + carry4;
+            rdoq_carry_save #(
+                .WIDTH (21)
+            ) u_second (
+                .a        (sum1),
+                .b        (carry1),
+                .c        (term_tail),
+                .carry_in (1'b0),
+                .sum      (sum2),
+                .carry    (carry2)
+            );
+
+            rdoq_carry_save #(
+                .WIDTH (21)
+            ) u_third (
+                .a        (sum2),
+                .b        (carry2),
+                .c        (term_literal),
+                .carry_in (1'b0),
+                .sum      (sum3),
+                .carry    (carry3)
+            );
+
+            assign total = sum3 + carry3;
             assign rates[20*c +: 20] = total[20] ? RATE_MAX : total[19:0];
         end
     endgenerate

@@ -16,20 +16,20 @@ module rdoq_survivor_core #(
     input  wire                           choice2_valid,
     input  wire [3:0]                     magnitude_clip,  // min(|L0|, 8)
     input  wire [59:0]                    distortion,      // choice c at [20c+19:20c]
-    input  wire [SURVIVORS*56-1:0]        rates,
+    input  wire [SURVIVORS*56-1:0]        rates,           // table rates by slot
+    input  wire [39:0]                    zero_rates,      // all-zero path, choices 0 and 1
     input  wire [19:0]                    threshold,
     input  wire [15:0]                    zero_block_cost,
     input  wire [15:0]                    coded_block_cost,
 
     output wire [SURVIVORS*186-1:0]       windows,
     output wire [SURVIVORS*SURVIVORS-1:0] next_parent,
-    output wire [SURVIVORS-1:0]           next_nonzero,
     output wire [SURVIVORS*5-1:0]         codes,
     output wire                           fallback,
-    output wire [3:0]                     final_slot,
-    output wire [10:0]                    final_eob,
-    output wire [23:0]                    final_rate,
-    output wire [31:0]                    final_dist
+    output wire [3:0]                     chosen_slot,
+    output wire [10:0]                    chosen_eob,
+    output wire [23:0]                    chosen_rate,
+    output wire [31:0]                    chosen_dist
 );
 
     localparam CANDIDATES = 3 * SURVIVORS;
@@ -39,20 +39,44 @@ module rdoq_survivor_core #(
     // Slot state
     // ------------------------------------------------------------------------
 
-    // The least relative cost of each step is 0 by construction, and the
-    // previous best D is slot 0's cost, so no register of its own holds D.
+    // Slot 0 always holds the least cost of the step before, which is D,
+    // so D needs no register of its own.
     reg  [SURVIVORS-1:0]        slot_valid;
     reg  [SURVIVORS*20-1:0]     cost;
     reg  [SURVIVORS*WINDOW-1:0] window;
     reg  [SURVIVORS*24-1:0]     acc_rate;
-    reg  [SURVIVORS*30-1:0]     acc_dist;
     reg  [SURVIVORS*11-1:0]     eob;
     reg  [SURVIVORS-1:0]        nonzero;
+
+    // Distortion is summed one step late: a slot keeps the sum before its
+    // last step and the choice it took there, and the step's three
+    // distortions are kept once for all slots. The sum then follows the
+    // parent through an eight-way multiplexer instead of a candidate one.
+    reg  [SURVIVORS*30-1:0]     acc_dist;
+    reg  [SURVIVORS*2-1:0]      pending;         // 3: none
+    reg  [59:0]                 last_distortion;
 
     wire [19:0] best;
 
     assign best    = cost[19:0];
     assign windows = window;
+
+    wire [SURVIVORS*30-1:0] full_dist;
+
+    genvar j;
+    generate
+        for (j = 0; j < SURVIVORS; j = j + 1) begin : g_full_dist
+            wire [1:0]  choice;
+            wire [19:0] last;
+
+            assign choice = pending[2*j +: 2];
+            assign last   = (choice == 2'd0) ? last_distortion[19:0]
+                          : (choice == 2'd1) ? last_distortion[39:20]
+                          : (choice == 2'd2) ? last_distortion[59:40]
+                          :                    20'd0;
+            assign full_dist[j*30 +: 30] = acc_dist[j*30 +: 30] + {10'd0, last};
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Choices
@@ -60,13 +84,12 @@ module rdoq_survivor_core #(
 
     wire [2:0]  choice_valid;
     wire [2:0]  choice_nonzero;
-    wire [8:0]  choice_level;            // min(level, 7) of choices 0..2
+    wire [5:0]  choice_level;            // min(level, 7) of choices 0 and 1
     wire [10:0] end_position;
 
     assign choice_valid   = {choice2_valid, choice1_valid, 1'b1};
     assign choice_nonzero = {1'b0, 1'b1, choice2_valid};
-    assign choice_level   = {3'd0,
-                             magnitude_clip[3] ? 3'd7 : (magnitude_clip[2:0] - 3'd1),
+    assign choice_level   = {magnitude_clip[3] ? 3'd7 : (magnitude_clip[2:0] - 3'd1),
                              magnitude_clip[3] ? 3'd7 : magnitude_clip[2:0]};
     assign end_position   = {1'b0, position} + 11'd1;
 
@@ -75,16 +98,13 @@ module rdoq_survivor_core #(
     // ------------------------------------------------------------------------
 
     wire [CANDIDATES*20-1:0] value;
+    wire [CANDIDATES*20-1:0] raw;
+    wire [CANDIDATES-1:0]    top;
     wire [CANDIDATES-1:0]    below;
     wire [CANDIDATES-1:0]    candidate_valid;
     wire [CANDIDATES-1:0]    survive;
     wire [CANDIDATES*24-1:0] candidate_rate;
-    wire [CANDIDATES*30-1:0] candidate_dist;
-    wire [CANDIDATES*11-1:0] candidate_eob;
-    wire [CANDIDATES-1:0]    candidate_nonzero;
-    wire [CANDIDATES*3-1:0]  candidate_level;
 
-    genvar j;
     genvar c;
     generate
         for (j = 0; j < SURVIVORS; j = j + 1) begin : g_parent
@@ -94,10 +114,13 @@ module rdoq_survivor_core #(
                 wire [19:0] rate;
                 wire [24:0] rate_sum;
 
+                // A path with no nonzero level yet takes the all-zero path's
+                // rates; the select is a state register, so this costs the
+                // loop nothing
                 if (c == 2) begin : g_zero_level
-                    assign rate = {4'd0, rates[j*56+40 +: 16]};
+                    assign rate = nonzero[j] ? {4'd0, rates[j*56+40 +: 16]} : 20'd0;
                 end else begin : g_level
-                    assign rate = rates[j*56+20*c +: 20];
+                    assign rate = nonzero[j] ? rates[j*56+20*c +: 20] : zero_rates[20*c +: 20];
                 end
 
                 rdoq_relative_cost u_cost (
@@ -107,6 +130,8 @@ module rdoq_survivor_core #(
                     .distortion (distortion[20*c +: 20]),
                     .threshold  (threshold),
                     .value      (value[I*20 +: 20]),
+                    .raw        (raw[I*20 +: 20]),
+                    .top        (top[I]),
                     .below      (below[I])
                 );
 
@@ -115,12 +140,6 @@ module rdoq_survivor_core #(
 
                 assign rate_sum = {1'b0, acc_rate[j*24 +: 24]} + {5'd0, rate};
                 assign candidate_rate[I*24 +: 24] = rate_sum[24] ? 24'hFFFFFF : rate_sum[23:0];
-                assign candidate_dist[I*30 +: 30] = acc_dist[j*30 +: 30] + {10'd0, distortion[20*c +: 20]};
-                assign candidate_nonzero[I]       = nonzero[j] | choice_nonzero[c];
-                assign candidate_eob[I*11 +: 11]  = nonzero[j]        ? eob[j*11 +: 11]
-                                                  : choice_nonzero[c] ? end_position
-                                                  :                     11'd0;
-                assign candidate_level[I*3 +: 3]  = choice_level[3*c +: 3];
             end
         end
     endgenerate
@@ -140,7 +159,8 @@ module rdoq_survivor_core #(
         .COUNT (CANDIDATES),
         .WIDTH (20)
     ) u_least (
-        .value (value),
+        .value (raw),
+        .top   (top),
         .valid (candidate_valid),
         .least (least)
     );
@@ -180,14 +200,18 @@ module rdoq_survivor_core #(
     // Exchange
     // ------------------------------------------------------------------------
 
-    // An init step selects nothing, which clears every field; no adder
+    // An init step selects nothing, which clears every field. Cost and rate
+    // sum follow the candidate; window, distortion sum, end of block and
+    // flag follow the parent; the new level follows the choice. No adder
     // follows these multiplexers.
     wire [SURVIVORS-1:0]        next_valid;
     wire [SURVIVORS*20-1:0]     next_cost;
     wire [SURVIVORS*WINDOW-1:0] next_window;
     wire [SURVIVORS*24-1:0]     next_rate;
     wire [SURVIVORS*30-1:0]     next_dist;
+    wire [SURVIVORS*2-1:0]      next_pending;
     wire [SURVIVORS*11-1:0]     next_eob;
+    wire [SURVIVORS-1:0]        next_nonzero;
 
     genvar x;
     generate
@@ -195,6 +219,7 @@ module rdoq_survivor_core #(
             wire [CANDIDATES-1:0] choose;
             wire [CANDIDATES-1:0] taken;
             wire [SURVIVORS-1:0]  parent;
+            wire [2:0]            choice;
             wire [CANDIDATES-1:0] kept;
 
             if (x == 0) begin : g_least
@@ -212,45 +237,61 @@ module rdoq_survivor_core #(
                 assign parent[j] = |taken[3*j +: 3];
             end
 
+            for (c = 0; c < 3; c = c + 1) begin : g_choice_bit
+                wire [SURVIVORS-1:0] column;
+
+                for (j = 0; j < SURVIVORS; j = j + 1) begin : g_term
+                    assign column[j] = taken[3*j+c];
+                end
+                assign choice[c] = |column;
+            end
+
             reg [19:0]       select_cost;
             reg [23:0]       select_rate;
-            reg [29:0]       select_dist;
-            reg [10:0]       select_eob;
-            reg              select_nonzero;
-            reg [2:0]        select_level;
-            reg [WINDOW-4:0] select_older;
+            reg [29:0]       parent_dist;
+            reg [10:0]       parent_eob;
+            reg              parent_nonzero;
+            reg [WINDOW-4:0] parent_window;
 
             integer n;
             always @* begin
                 select_cost    = 20'd0;
                 select_rate    = 24'd0;
-                select_dist    = 30'd0;
-                select_eob     = 11'd0;
-                select_nonzero = 1'b0;
-                select_level   = 3'd0;
-                select_older   = {(WINDOW-3){1'b0}};
                 for (n = 0; n < CANDIDATES; n = n + 1) begin
-                    select_cost    = select_cost    | ({20{taken[n]}} & value[n*20 +: 20]);
-                    select_rate    = select_rate    | ({24{taken[n]}} & candidate_rate[n*24 +: 24]);
-                    select_dist    = select_dist    | ({30{taken[n]}} & candidate_dist[n*30 +: 30]);
-                    select_eob     = select_eob     | ({11{taken[n]}} & candidate_eob[n*11 +: 11]);
-                    select_nonzero = select_nonzero | (taken[n] & candidate_nonzero[n]);
-                    select_level   = select_level   | ({3{taken[n]}} & candidate_level[n*3 +: 3]);
+                    select_cost = select_cost | ({20{taken[n]}} & value[n*20 +: 20]);
+                    select_rate = select_rate | ({24{taken[n]}} & candidate_rate[n*24 +: 24]);
                 end
+                parent_dist    = 30'd0;
+                parent_eob     = 11'd0;
+                parent_nonzero = 1'b0;
+                parent_window  = {(WINDOW-3){1'b0}};
                 for (n = 0; n < SURVIVORS; n = n + 1) begin
-                    select_older = select_older | ({(WINDOW-3){parent[n]}} & window[n*WINDOW +: WINDOW-3]);
+                    parent_dist    = parent_dist | ({30{parent[n]}} & full_dist[n*30 +: 30]);
+                    parent_eob     = parent_eob | ({11{parent[n]}} & eob[n*11 +: 11]);
+                    parent_nonzero = parent_nonzero | (parent[n] & nonzero[n]);
+                    parent_window  = parent_window | ({(WINDOW-3){parent[n]}} & window[n*WINDOW +: WINDOW-3]);
                 end
             end
 
-            assign next_valid[x]               = init_step ? (x == 0) : (|kept);
-            assign next_cost[x*20 +: 20]       = select_cost;
-            assign next_window[x*WINDOW +: WINDOW] = {select_older, select_level};
-            assign next_rate[x*24 +: 24]       = select_rate;
-            assign next_dist[x*30 +: 30]       = select_dist;
-            assign next_eob[x*11 +: 11]        = select_eob;
-            assign next_nonzero[x]             = select_nonzero;
+            wire [2:0] new_level;
+            wire       new_nonzero;
+
+            assign new_level   = ({3{choice[0]}} & choice_level[2:0])
+                               | ({3{choice[1]}} & choice_level[5:3]);
+            assign new_nonzero = |(choice & choice_nonzero);
+
+            assign next_valid[x]                       = init_step ? (x == 0) : (|kept);
+            assign next_cost[x*20 +: 20]               = select_cost;
+            assign next_window[x*WINDOW +: WINDOW]     = {parent_window, new_level};
+            assign next_rate[x*24 +: 24]               = select_rate;
+            assign next_dist[x*30 +: 30]               = parent_dist;
+            assign next_pending[2*x +: 2]              = {choice[2], choice[1]} | {2{~|choice}};
+            assign next_eob[x*11 +: 11]                = parent_nonzero ? parent_eob
+                                                       : new_nonzero    ? end_position
+                                                       :                  11'd0;
+            assign next_nonzero[x]                     = parent_nonzero | new_nonzero;
             assign next_parent[x*SURVIVORS +: SURVIVORS] = parent;
-            assign codes[x*5 +: 5]             = encode(kept);
+            assign codes[x*5 +: 5]                     = encode(kept);
         end
     endgenerate
 
@@ -267,12 +308,14 @@ module rdoq_survivor_core #(
     end
 
     always @(posedge state_clk) begin
-        cost     <= next_cost;
-        window   <= next_window;
-        acc_rate <= next_rate;
-        acc_dist <= next_dist;
-        eob      <= next_eob;
-        nonzero  <= next_nonzero;
+        cost            <= next_cost;
+        window          <= next_window;
+        acc_rate        <= next_rate;
+        acc_dist        <= next_dist;
+        pending         <= next_pending;
+        eob             <= next_eob;
+        nonzero         <= next_nonzero;
+        last_distortion <= distortion;
     end
 
     // ------------------------------------------------------------------------
@@ -287,13 +330,13 @@ module rdoq_survivor_core #(
         .nonzero          (nonzero),
         .eob              (eob),
         .acc_rate         (acc_rate),
-        .acc_dist         (acc_dist),
+        .acc_dist         (full_dist),
         .zero_block_cost  (zero_block_cost),
         .coded_block_cost (coded_block_cost),
-        .final_slot       (final_slot),
-        .final_eob        (final_eob),
-        .final_rate       (final_rate),
-        .final_dist       (final_dist)
+        .chosen_slot      (chosen_slot),
+        .chosen_eob       (chosen_eob),
+        .chosen_rate      (chosen_rate),
+        .chosen_dist      (chosen_dist)
     );
 
 endmodule

@@ -438,7 +438,7 @@ module rdoq_trellis #(
 
     wire [1375:0] eob_entries;
     wire [59:0]   distortion_step;
-    wire [39:0]   zero_rates;
+    wire [39:0]   zero_rates_step;
     wire [41:0]   literal_costs;
 
     rdoq_eob_costs u_eob_costs (
@@ -462,7 +462,7 @@ module rdoq_trellis #(
 
     rdoq_zero_path u_zero_path (
         .pipe_clk       (pipe_clk),
-        .entries        (eob_entries),
+        .entries        (eob_entries[1119:0]),
         .bit_cost       (cfg_bit_cost),
         .position       (value_multiply),
         .plane_multiply (page_multiply[2]),
@@ -472,18 +472,20 @@ module rdoq_trellis #(
         .choice_code    ({code1_context, code0_context}),
         .literal        ({literal1_context, literal0_context}),
         .first_nonzero  (choice2_rate),
-        .zero_rates     (zero_rates),
-        .literal_costs  (literal_costs)
+        .literal_costs  (literal_costs),
+        .zero_rates     (zero_rates_step)
     );
 
     // End costs of the step stage's block: all-zero and coded
-    wire [6:0]  block_cost_index;
-    wire [15:0] zero_block_cost;
-    wire [15:0] coded_block_cost;
+    wire [127:0] zero_block_costs;
+    wire [127:0] coded_block_costs;
+    wire [15:0]  zero_block_cost;
+    wire [15:0]  coded_block_cost;
 
-    assign block_cost_index = 7'd70 + {4'd0, page_step};
-    assign zero_block_cost  = eob_entries[{block_cost_index, 4'd0} +: 16];
-    assign coded_block_cost = eob_entries[{block_cost_index + 7'd8, 4'd0} +: 16];
+    assign zero_block_costs  = eob_entries[1247:1120];
+    assign coded_block_costs = eob_entries[1375:1248];
+    assign zero_block_cost   = zero_block_costs[{page_step, 4'd0} +: 16];
+    assign coded_block_cost  = coded_block_costs[{page_step, 4'd0} +: 16];
 
     // ========================================================================
     // Slots
@@ -548,7 +550,6 @@ module rdoq_trellis #(
     // ========================================================================
 
     wire [S*S-1:0] next_parent;
-    wire [S-1:0]   next_nonzero;
     wire [S*56-1:0] rates_step;
     wire [S*5-1:0] codes;
     wire           fallback;
@@ -560,9 +561,7 @@ module rdoq_trellis #(
         .rate_clk     (rate_clk),
         .init_step    (init_step),
         .next_parent  (next_parent),
-        .next_nonzero (next_nonzero),
         .table_rates  (table_rates),
-        .zero_rates   (zero_rates),
         .rates        (rates_step)
     );
 
@@ -581,18 +580,18 @@ module rdoq_trellis #(
         .magnitude_clip   (clip_step),
         .distortion       (distortion_step),
         .rates            (rates_step),
+        .zero_rates       (zero_rates_step),
         .threshold        (cfg_threshold),
         .zero_block_cost  (zero_block_cost),
         .coded_block_cost (coded_block_cost),
         .windows          (windows),
         .next_parent      (next_parent),
-        .next_nonzero     (next_nonzero),
         .codes            (codes),
         .fallback         (fallback),
-        .final_slot       (fin_slot),
-        .final_eob        (fin_eob),
-        .final_rate       (fin_rate),
-        .final_dist       (fin_dist)
+        .chosen_slot      (fin_slot),
+        .chosen_eob       (fin_eob),
+        .chosen_rate      (fin_rate),
+        .chosen_dist      (fin_dist)
     );
 
     // ========================================================================
