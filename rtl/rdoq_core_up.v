@@ -32,6 +32,17 @@ module rdoq_core_up (
         stage2 <= stage1;
     end
 
-    assign core_up = scan_mode ? core_rst_n_raw : stage2;
+    // Test bypass, a kit cell of its own as in rdoq_reset_sync
+    wire functional_mode;
+
+    assign functional_mode = !scan_mode;
+
+    AO22x2_ASAP7_75t_L u_select (
+        .A1 (scan_mode),
+        .A2 (core_rst_n_raw),
+        .B1 (functional_mode),
+        .B2 (stage2),
+        .Y  (core_up)
+    );
 
 endmodule

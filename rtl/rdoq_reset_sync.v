@@ -34,6 +34,24 @@ module rdoq_reset_sync (
         stage2 <= stage1;
     end
 
-    assign rst = scan_mode ? !rst_n_raw : !stage2;
+    // Test bypass
+    // The select is a kit cell of its own, so that synthesis cannot fold the
+    // raw reset into the logic that the reset drives, where a held scan_mode
+    // would no longer visibly cut it off.
+    wire functional_mode;
+    wire raw_asserted;
+    wire synchronized_asserted;
+
+    assign functional_mode       = !scan_mode;
+    assign raw_asserted          = !rst_n_raw;
+    assign synchronized_asserted = !stage2;
+
+    AO22x2_ASAP7_75t_L u_select (
+        .A1 (scan_mode),
+        .A2 (raw_asserted),
+        .B1 (functional_mode),
+        .B2 (synchronized_asserted),
+        .Y  (rst)
+    );
 
 endmodule
