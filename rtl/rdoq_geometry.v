@@ -13,9 +13,9 @@ module rdoq_geometry (
     output wire [26:0] geometry
 );
 
-    // Neighbours a..e read the extended window (entry n = offset n+1): a and
-    // b from a pair of entries, c, d and e from a triple. A one-dimensional
-    // class takes a from entry 0 instead.
+    // Neighbours a to e read the extended window, whose entry n holds offset
+    // n+1. Neighbours a and b come from a pair of entries and c, d and e from
+    // a triple. A one-dimensional class takes a from entry 0 instead.
     wire [4:0]  pair_index;
     wire [5:0]  triple_index;
     wire [4:0]  neighbour_valid;

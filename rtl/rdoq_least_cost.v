@@ -11,9 +11,9 @@ module rdoq_least_cost #(
     output wire [COUNT-1:0]       least
 );
 
-    // not_above[a*COUNT+b], a < b: value a is not above value b. A value
-    // flagged top compares as the maximum whatever its bits, which keeps the
-    // saturation multiplexer off the compare path.
+    // Bit a*COUNT+b (a < b) is set when value a is not above value b. A
+    // value flagged top compares as the maximum whatever its bits, which
+    // keeps the saturation multiplexer off the compare path.
     wire [COUNT*COUNT-1:0] not_above;
 
     genvar a;

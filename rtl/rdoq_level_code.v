@@ -39,11 +39,11 @@ module rdoq_level_code (
         endcase
     end
 
-    // Below 3 the range part is empty; at 12 steps only the quotient counts
+    // Below 3 the range part is empty, and at 12 steps only the quotient counts
     assign range_tail = ranged & (range_steps != 4'd12);
     assign code       = {range_tail, range_remainder, ranged ? range_quotient : 3'd0, base_symbol};
 
-    // Literal bits: 1 from level 1, plus 2*floor(log2(level-14))+1 from level 15
+    // Literal bits, one from level 1 and 2*floor(log2(level-14))+1 more from level 15
     assign excess = level[12:0] - 13'd14;
 
     integer n;

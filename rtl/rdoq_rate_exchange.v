@@ -41,7 +41,7 @@ module rdoq_rate_exchange #(
     end
 
     // Route by the registered pointers first, while the live selection
-    // settles, then by the live selection: only one multiplexer follows it
+    // settles, so that only one multiplexer follows the live selection
     wire [SURVIVORS*56-1:0] routed;
     reg  [SURVIVORS*56-1:0] next_rates;
 

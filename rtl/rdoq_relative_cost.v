@@ -70,7 +70,7 @@ module rdoq_relative_cost (
     assign top   = saturated | total[21] | total[20] | (&total[19:0]);
     assign value = top ? MAX_COST : total[19:0];
 
-    // Sign of the margin: a carry chain, no sum bits
+    // Margin sign by a carry chain alone
     assign margin_carry_high = margin_sum[21:0] > ~margin_carry[21:0];
     assign margin_sign       = margin_sum[22] ^ margin_carry[22] ^ margin_carry_high;
     assign below             = margin_sign & ~saturated;

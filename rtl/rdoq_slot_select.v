@@ -9,7 +9,7 @@ module rdoq_slot_select #(
     output wire [(SLOTS-1)*COUNT-1:0] pick
 );
 
-    // Counts are thermometer codes: bit n-1 set when at least n are marked.
+    // Counts are thermometer codes, bit n-1 set when at least n are marked.
     // They saturate at SLOTS-1, the most any slot needs to tell apart.
     localparam TOP    = SLOTS - 1;
     localparam LEVELS = 5;
@@ -29,8 +29,8 @@ module rdoq_slot_select #(
         end
     endfunction
 
-    // Counts of marks before each candidate, log-depth: level l adds the
-    // count 2^(l-1) places back
+    // Marks before each candidate, in log depth. Level l adds the count
+    // 2^(l-1) places back.
     genvar i;
     genvar l;
     genvar k;

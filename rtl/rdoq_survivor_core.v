@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rdoq_survivor_core.v  Survivor step: cost, select, exchange
+// rdoq_survivor_core.v  Survivor step cost, selection and exchange
 // ----------------------------------------------------------------------------
 module rdoq_survivor_core #(
     parameter SURVIVORS = 8

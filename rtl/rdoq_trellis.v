@@ -102,7 +102,8 @@ module rdoq_trellis #(
     reg  scan_step;
     reg  final_step;
 
-    assign advance = ~ring_stall & ~wait_words;
+    // No stage moves while in reset, so no pulse leaves in a reset cycle
+    assign advance = ~ring_stall & ~wait_words & ~rst;
     assign busy    = init_walk | scan_walk | final_walk
                    | init_fetch | scan_fetch | final_fetch
                    | init_multiply | scan_multiply | final_multiply

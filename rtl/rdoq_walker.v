@@ -47,15 +47,15 @@ module rdoq_walker (
     output wire [15:0] dequant_step
 );
 
-    reg        plane;
-    reg  [1:0] size_context;
-    reg  [8:0] groups;
+    reg         plane;
+    reg  [1:0]  size_context;
+    reg  [8:0]  groups;
     reg  [15:0] dc_step;
     reg  [15:0] ac_step;
-    reg  [8:0] base;
-    reg  [8:0] need;                     // words the current position needs
+    reg  [8:0]  base;
+    reg  [8:0]  need;                    // words the current position needs
 
-    // Token sequence: init, e positions from e-1 down to 0, final
+    // Token sequence of a block: init, positions e-1 down to 0, final
     wire idle_walk;
     wire start_ok;
     wire open_block;

@@ -22,8 +22,9 @@ module rdoq_zero_path (
 
     localparam [19:0] RATE_MAX = 20'hFFFFF;
 
-    // Array regions: position class costs (22), last-coefficient base costs
-    // (24, three a context), last-coefficient range words (24, four a group)
+    // Array regions
+    // Position class costs (22 entries), last-coefficient base costs (24,
+    // three a context) and last-coefficient range words (24, four a group).
     wire [351:0] class_costs;
     wire [383:0] symbol_costs;
     wire [383:0] last_words;
