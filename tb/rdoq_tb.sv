@@ -550,6 +550,9 @@ module rdoq_tb;
         field_differences = text;
     endfunction
 
+    // Set once the first reset has reached the core (protocol checks below)
+    bit         core_checks_on;
+
     always @(posedge core_clk) begin : sink
         reg [132:0] expected;
         reg [132:0] got;
@@ -565,7 +568,7 @@ module rdoq_tb;
             sink_block <= 0;
             for (int k = 0; k < MAX_BLOCKS; k++)
                 out_last_cycle[sink_bank][k] = -1;
-        end else if (lvl_valid && lvl_ready) begin
+        end else if (core_checks_on && lvl_valid && lvl_ready) begin
             got = {lvl_first, lvl_last, lvl_eob, lvl_rate, lvl_dist, lvl_data};
             if (sink_index >= sink_end) begin
                 sink_errors <= sink_errors + 1;
@@ -628,7 +631,6 @@ module rdoq_tb;
     reg         previous_valid;
     reg         previous_ready;
     reg [132:0] previous_beat;
-    bit         core_checks_on;
     bit         fab_checks_on;
 
     initial begin

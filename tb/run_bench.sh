@@ -11,9 +11,9 @@ runs="workload latency long_short zero_branch edges thresholds classes backpress
 
 mkdir -p "$build"
 
-# Clock-gate cell
-# The kit ships no simulation model of the LVT clock gate, so a behavioural
-# one is written into the build folder, never into the repository.
+# Kit cells of the RTL
+# The kit ships no simulation model of its LVT cells, so behavioural ones of
+# the clock gate and the reset select are written into the build folder.
 cat > "$build/kit_cells.v" <<'CELLS'
 module ICGx3_ASAP7_75t_L (
     input  wire CLK,
@@ -29,6 +29,18 @@ module ICGx3_ASAP7_75t_L (
             enable_latch = ENA | SE;
 
     assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module AO22x2_ASAP7_75t_L (
+    input  wire A1,
+    input  wire A2,
+    input  wire B1,
+    input  wire B2,
+    output wire Y
+);
+
+    assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
 CELLS
