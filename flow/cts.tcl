@@ -407,7 +407,7 @@ estimate_parasitics -placement
 
 # The gate copies load the scan_en tree, which is constant in this mode and
 # still needs its buffers
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10
 
 # scan_en tree
 proc buffer_tree {net depth} {
@@ -441,6 +441,7 @@ set hold_margin  15
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
+repair_design -case_ports -slew_margin 10
 
 detailed_placement
 check_placement -verbose

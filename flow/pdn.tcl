@@ -34,7 +34,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Straps
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 10.8
+# M7 at 10.8 um, so that every SRAM column of 16.7 um has a strap of each
+# net across it; at 21.6 um the range tables dropped 3.0% on VSS
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
 
 # Mesh
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.8 -offset 5.4
@@ -55,13 +57,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # Every SRAM has its supply pins as M4 bars across its width. M5 straps over
-# the macro pick them up and join the M6 straps of the core grid; the core
-# grid's M5 stops at the macro's own halo.
+# the macro pick them up, and M6 straps at half the core grid's pitch carry
+# them to the M7 straps; the core grid's M5 and M6 stop at the macro's own
+# halo. The range tables, the smallest macros, set the pitch: with the core
+# grid's M6 alone they had two straps of each net.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x256} \
     -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

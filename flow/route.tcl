@@ -51,9 +51,15 @@ balance_regions
 set setup_margin 20
 set hold_margin  15
 
-repair_design -case_ports
+# Slews keep 10% in hand: on the first routed layout two clock gate enables
+# of the scan_en tree read 0.327 ns in sign-off's extraction, against 0.32
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
+
+# Timing repair moves cells, which stretched scan_en leaves up to 95 um
+# (0.406 ns at clock gate and flop enables), so the limits are repaired again
+repair_design -case_ports -slew_margin 10
 
 detailed_placement
 check_placement -verbose
