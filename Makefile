@@ -37,5 +37,33 @@ signoff-ci:
 # Sign-off
 # ============================================================================
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/rdoq
+.PHONY: check-slvt-final whatif-final picture-final own-checks
+
+check-slvt-final: $(FINAL_DB)
+	$(call run_check,slvt_share,LAYOUT=$(FINAL_DB),slvt_final)
+
+picture-final: $(FINAL_DB)
+	@$(call make_folder,$(PICTURE_DIR))
+	@LAYOUT=$(BLOCK_DIR)/final/rdoq_final.def PICTURE=$(PICTURE_DIR)/final.png SUPPLIES=0 \
+	    $(call view,scripts/picture.tcl,$(LOG_DIR)/picture_final.log)
+	@echo "$(PICTURE_DIR)/final.png"
+
+# The project's own checks on the final layout. Each one runs even when an
+# earlier one fails, and the target fails if any did.
+own-checks: $(FINAL_GDS)
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BLOCK_DIR)/final/rdoq_final.v || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xprop                                             || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory check-layout check-place                          || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory check-slvt-final                                  || failed="$$failed slvt"; \
+	$(MAKE) --no-print-directory clock-report                                      || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory whatif-route                                      || failed="$$failed whatif"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Everything from the sources to GDS and the hand-off views, the sign-off
+# command, then the project's own checks
+signoff: $(FINAL_GDS) handoff
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/rdoq; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -60,43 +60,79 @@ define run_stage
 	@$(call pnr,flow/$(1).tcl,$(LOG_DIR)/$(1).log) || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS)
+# ============================================================================
+# Input stamps
+# ============================================================================
+
+# A stage depends on one stamp that holds the hashes of all its inputs. The
+# stamp is rewritten only when a hash differs, so a stage is redone when the
+# content of an input changes and not when only its date does. Inputs built
+# in this folder are made first.
+STAMP_DIR = $(BLOCK_DIR)/stamps
+stamp     = $(STAMP_DIR)/$(1).sha256
+
+define stage_inputs
+$(call stamp,$(1)): FORCE | $(filter $(BUILD_DIR)/%,$(2))
+	@$$(call make_folder,$(STAMP_DIR))
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+endef
+
+$(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS)))
+$(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)))
+$(eval $(call stage_inputs,pdn,$(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_LIBRARIES)))
+$(eval $(call stage_inputs,scan,$(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES)))
+$(eval $(call stage_inputs,place,$(SCAN_DB) flow/place.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)))
+$(eval $(call stage_inputs,cts,$(PLACE_DB) flow/cts.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
+$(eval $(call stage_inputs,route,$(CTS_DB) flow/route.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
+$(eval $(call stage_inputs,final,$(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC)))
+$(eval $(call stage_inputs,gds,$(FINAL_DB) flow/gds.py))
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	@$(call make_folder,$(LOG_DIR))
 	@$(call make_folder,$(BLOCK_DIR)/synth)
 	@echo "stage synthesis"
 	@$(call synthesize,$(RTL_DIR),$(FUNC_SDC),$@,$(BLOCK_DIR)/synth,$(LOG_DIR)/synth.log) || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(BLOCK_DIR)/synth)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)
+$(FLOORPLAN_DB): $(call stamp,floorplan)
 	$(call run_stage,floorplan)
 	@grep -E "^Floorplan:" $(LOG_DIR)/floorplan.log
 
-$(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_LIBRARIES)
+$(PDN_DB): $(call stamp,pdn)
 	$(call run_stage,pdn)
 
-$(SCAN_DB): $(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES)
+$(SCAN_DB): $(call stamp,scan)
 	$(call run_stage,scan)
 	@grep -E "^Scan:" $(LOG_DIR)/scan.log
 
-$(PLACE_DB): $(SCAN_DB) flow/place.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)
+$(PLACE_DB): $(call stamp,place)
 	$(call run_stage,place)
 	@cat $(BLOCK_DIR)/place/place_slack.txt
 
-$(CTS_DB): $(PLACE_DB) flow/cts.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)
+$(CTS_DB): $(call stamp,cts)
 	$(call run_stage,cts)
 	@grep -E "^Clock" $(LOG_DIR)/cts.log | grep -v " on " || true
 	@cat $(BLOCK_DIR)/cts/cts_slack.txt
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)
+$(ROUTE_DB): $(call stamp,route)
 	$(call run_stage,route)
 	@cat $(BLOCK_DIR)/route/repaired_slack.txt
 	@grep -E "^\[INFO DRT-9[0-9]*\].*violation|Total number of violations" $(LOG_DIR)/route.log | tail -1 || true
 
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC)
+$(FINAL_DB): $(call stamp,final)
 	$(call run_stage,final)
 	@cat $(BLOCK_DIR)/final/final_slack.txt
+	@echo "electrical violations: $$(grep -c VIOLATED $(BLOCK_DIR)/final/final_electrical.txt)"
 
-$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+$(FINAL_GDS): $(call stamp,gds)
 	@echo "stage gds"
 	@$(call stream,flow/gds.py,$(BLOCK_DIR)/final/rdoq_final.def,$@,$(LOG_DIR)/gds.log) || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
