@@ -51,6 +51,7 @@ module rdoq_tb;
     localparam HOOK_RELEASE_CORE         = 1;
     localparam HOOK_RELEASE_FAB          = 2;
     localparam HOOK_CORE_RESET_ON_ACCEPT = 3;
+    localparam HOOK_CORE_PULSE_ON_ACCEPT = 4;
 
     // Vector file kinds
     localparam FILE_IN     = 0;
@@ -237,9 +238,10 @@ module rdoq_tb;
         up_stage2 <= up_stage1;
     end
 
-    wire core_in_reset = !core_stage2;
-    wire fab_in_reset  = !fab_stage2;
-    wire core_up_model = up_stage2;
+    // In test mode the raw resets bypass the synchronizers
+    wire core_in_reset = scan_mode ? !core_rst_n : !core_stage2;
+    wire fab_in_reset  = scan_mode ? !fab_rst_n  : !fab_stage2;
+    wire core_up_model = scan_mode ? core_rst_n  : up_stage2;
 
     // ------------------------------------------------------------------------
     // AHB interconnect
@@ -1109,6 +1111,19 @@ module rdoq_tb;
             if (accepted) begin
                 if (hook == HOOK_CORE_RESET_ON_ACCEPT && address_index == 0)
                     core_rst_n = 1'b0;
+
+                // A raw reset about one core period long: the internal reset
+                // covers the request's arrival and ends while it is still high.
+                if (hook == HOOK_CORE_PULSE_ON_ACCEPT && address_index == 0) begin
+                    core_rst_n = 1'b0;
+                    fork
+                        begin
+                            @(posedge core_clk);
+                            #(drive_delay);
+                            core_rst_n = 1'b1;
+                        end
+                    join_none
+                end
                 ahb_hwdata    = transfer_write[address_index] ? transfer_wdata[address_index] : 32'd0;
                 data_index    = address_index;
                 address_index = address_index + 1;
@@ -1621,6 +1636,47 @@ module rdoq_tb;
                  edge_seen);
     endtask
 
+    // Core reset in test mode with the input open: the raw reset alone must
+    // hold coef_ready and lvl_valid at 0, without the synchronizer's delay
+    task automatic scan_bypass_reset();
+        int waited;
+
+        ahb_write(ADDR_CTRL, 32'd0, RESP_OKAY);
+        waited = 0;
+        while (coef_ready !== 1'b1 && waited < 200) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (coef_ready !== 1'b1)
+            flow_error("reset_core, test mode: coef_ready not 1 after HOLD cleared");
+
+        @(posedge core_clk);
+        #(drive_delay);
+        scan_mode = 1'b1;
+        @(posedge core_clk);
+        #(drive_delay);
+        core_rst_n = 1'b0;
+        #(drive_delay);
+        if (coef_ready !== 1'b0 || lvl_valid !== 1'b0)
+            flow_error("reset_core, test mode: coef_ready or lvl_valid not 0 right after core_rst_n fell");
+        for (int i = 0; i < 6; i++) begin
+            @(posedge core_clk);
+            if (coef_ready !== 1'b0 || lvl_valid !== 1'b0)
+                flow_error($sformatf("reset_core, test mode: coef_ready %b, lvl_valid %b while core_rst_n is 0",
+                                     coef_ready, lvl_valid));
+        end
+
+        // The synchronizer has released before test mode ends
+        #(drive_delay);
+        core_rst_n = 1'b1;
+        repeat (6) @(posedge core_clk);
+        #(drive_delay);
+        scan_mode = 1'b0;
+        repeat (8) @(posedge fab_clk);
+        hold_and_wait_idle("reset_core, test mode");
+        ahb_read_check(ADDR_FALLBACK, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+    endtask
+
     task automatic run_reset_core();
         int        cut_end;
         int        block;
@@ -1682,6 +1738,7 @@ module rdoq_tb;
             collect_latency(1);
             print_latency();
             check_fallback(fallback[1], bank_name[1]);
+            scan_bypass_reset();
 
             // Second core reset while held idle: a waiting table read is refused
             ahb_read(ADDR_THRESHOLD, threshold, error);
@@ -1706,6 +1763,19 @@ module rdoq_tb;
             add_read(ADDR_BASE + 16'd24, RESP_OKAY, low_half(1, 12), 32'hFFFFFFFF);
             add_read(ADDR_BASE + 16'd28, RESP_OKAY, high_half(1, 12), 32'hFFFFFFFF);
             add_read(ADDR_EOB + 16'd336, RESP_OKAY, {16'd0, table_words[1][EOB_LINE + 84]}, 32'hFFFFFFFF);
+            ahb_execute(HOOK_NONE);
+
+            // Third core reset, short, while a HI write waits; the request is
+            // still high when the reset ends and is not taken as new
+            ahb_write(ADDR_BASE + 16'd104, 32'h0BAD0BAD, RESP_OKAY);
+            transfer_clear();
+            add_write(ADDR_BASE + 16'd108, 32'h0BAD0BAD, RESP_ERROR);
+            ahb_execute(HOOK_CORE_PULSE_ON_ACCEPT);
+            poll_idle("reset_core, third reset");
+            transfer_clear();
+            add_read(ADDR_BASE + 16'd104, RESP_OKAY, low_half(1, 52), 32'hFFFFFFFF);
+            add_read(ADDR_BASE + 16'd108, RESP_OKAY, high_half(1, 52), 32'hFFFFFFFF);
+            add_read(ADDR_FALLBACK, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
             ahb_execute(HOOK_NONE);
         end
     endtask

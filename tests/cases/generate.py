@@ -404,6 +404,112 @@ def run_edges(rng):
     return [first, second]
 
 
+def small_cost_tables(rng, top):
+    """Costs of a few units, so that path costs often tie; even block end costs."""
+    base   = [tuple(rng.randint(1, top) for s in range(4)) for i in range(model.BASE_WORDS)]
+    range_ = [tuple(rng.randint(0, top) for s in range(4)) for i in range(model.RANGE_WORDS)]
+    eob    = [rng.randint(1, top) for j in range(model.EOB_ENTRIES)]
+    eob[70:86] = [2 * rng.randint(0, top) for j in range(16)]
+    return model.Tables(base, range_, eob)
+
+
+def end_costs(block, tables):
+    header = block.header
+    return (tables.zero_block_cost(header.plane, header.scan.size_ctx),
+            tables.coded_block_cost(header.plane, header.scan.size_ctx))
+
+
+def slot_outcome(result, block, tables, slot):
+    """Levels, end of block, rate and distortion if the block ended in this slot."""
+    chosen = result.slots[slot]
+    zero_cost, coded_cost = end_costs(block, tables)
+    end_cost = coded_cost if chosen.nz else zero_cost
+    return (tuple(model.traceback(result.records, slot, chosen.eob)), chosen.eob,
+            model.saturate(chosen.acc_rate + end_cost, model.MAX24), chosen.acc_dist)
+
+
+def final_choice_one_more(result, block, tables, slot):
+    """Chosen slot when the given slot's total is one unit higher."""
+    zero_cost, coded_cost = end_costs(block, tables)
+    best, best_total = None, None
+    for j, candidate in enumerate(result.slots):
+        if candidate.valid:
+            total = candidate.s + (coded_cost if candidate.nz else zero_cost) + (j == slot)
+            if best is None or total < best_total:
+                best, best_total = j, total
+    return best
+
+
+def final_tie_block(rng, segment, slot):
+    """A block that ends in the given slot, with an even end cost, and would end
+    elsewhere with another result if that slot's total were one unit higher."""
+    for _ in range(200000):
+        wcode, hcode, tx_class, plane = random_shape(rng)
+        area = (4 << wcode) * (4 << hcode)
+        block = make_block(rng, wcode, hcode, tx_class, plane, e=rng.randint(2, min(area, 12)),
+                           step=rng.randint(20, 200))
+        result = result_of(block, segment)
+        zero_cost, coded_cost = end_costs(block, segment.tables)
+        if result.final_slot != slot or (coded_cost if result.slots[slot].nz else zero_cost) % 2:
+            continue
+        other = final_choice_one_more(result, block, segment.tables, slot)
+        if slot_outcome(result, block, segment.tables, other) != slot_outcome(result, block, segment.tables, slot):
+            return block
+    raise RuntimeError(f"no final tie block for slot {slot}")
+
+
+def outcome_with_compare_lost(block, segment, index, window):
+    """Block result when candidate index fails its threshold compare at every
+    step where its value lies less than window below T."""
+    tables, config = segment.tables, segment.config
+    threshold = config.threshold
+    slots     = model.initial_slots(model.SURVIVORS)
+    best      = 0
+    records   = [None] * block.header.end
+    fallback  = 0
+    for p in range(block.header.end - 1, -1, -1):
+        candidates = model.evaluate(block, tables, config, p, slots)
+        values  = [model.candidate_value(slots[c.slot].s, best, c.rate, c.dist) for c in candidates]
+        valid   = [c.valid for c in candidates]
+        survive = [valid[i] and values[i] < threshold
+                   and not (i == index and values[i] >= threshold - window)
+                   for i in range(len(candidates))]
+        least = model.least_cost(values, valid)
+        mask  = survive if any(survive) else valid
+        fallback += not any(survive)
+        new_slots, codes = [], []
+        for i in model.fill_slots(mask, least, len(slots)):
+            if i is None:
+                new_slots.append(model.Slot())
+                codes.append(0)
+            else:
+                candidate = candidates[i]
+                new_slots.append(model.child_slot(slots[candidate.slot], candidate, values[i], p,
+                                                  block.initial[p]))
+                codes.append(3 * candidate.slot + candidate.choice)
+        slots, best, records[p] = new_slots, values[least], model.Record(codes, block.initial[p])
+    zero_cost, coded_cost = end_costs(block, tables)
+    final, end_cost = model.final_step(slots, zero_cost, coded_cost)
+    chosen = slots[final]
+    return (tuple(model.traceback(records, final, chosen.eob)), chosen.eob,
+            model.saturate(chosen.acc_rate + end_cost, model.MAX24), chosen.acc_dist, fallback)
+
+
+def compare_edge_block(rng, segment, index, window):
+    """A block whose result turns on candidate index passing its threshold
+    compare with a value less than window below T."""
+    for _ in range(200000):
+        wcode, hcode, tx_class, plane = random_shape(rng)
+        area = (4 << wcode) * (4 << hcode)
+        block = make_block(rng, wcode, hcode, tx_class, plane, e=rng.randint(16, min(area, 48)),
+                           step=rng.randint(200, 800))
+        result = result_of(block, segment)
+        plain = (tuple(result.levels), result.eob, result.rate, result.dist, result.fallback_steps)
+        if outcome_with_compare_lost(block, segment, index, window) != plain:
+            return block
+    raise RuntimeError(f"no threshold compare block for candidate {index}")
+
+
 def run_thresholds(rng):
     segments = []
     for threshold in (0, model.MAX20):
@@ -413,6 +519,20 @@ def run_thresholds(rng):
         segment.add(full_block(rng, step=rng.randint(*steps)))
         segment.add(*mixed_blocks(rng, 1500, steps))
         segments.append(segment)
+
+    # s2: final choices won by one unit; slot 0 always holds the least cost
+    ties = Segment(model.Config(threshold=24, bit_cost=4, dist_shift=12), small_cost_tables(rng, 8))
+    for slot in range(1, model.SURVIVORS):
+        ties.add(final_tie_block(rng, ties, slot), final_tie_block(rng, ties, slot))
+    segments.append(ties)
+
+    # s3: T with bit 16 set, and survivors up to 2^17 below it that decide the result
+    edge = realistic_segment(rng)
+    edge.config.threshold  = rng.randint(0x10000, 0x1FFFF)
+    edge.config.dist_shift = 4
+    for index in (12, 9, 15):
+        edge.add(compare_edge_block(rng, edge, index, 1 << 17))
+    segments.append(edge)
     return segments
 
 
