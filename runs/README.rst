@@ -6,17 +6,29 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is
+Each run that decided something has a record beside this table, and
+``signoff.csv`` holds the figures of the last whole sign-off run. Slack is
 the worst of ``core_clk`` at the slow corner (SS) with 5% derate and the
-38 ps uncertainty, in ps. Area is the cell area without macros, in um2.
+38 ps uncertainty; hold is the worst at the fast corner (FF). Times are in
+ps, areas in um2 of cells without macros. A dash is a figure the stage does
+not give.
 
 .. table:: Runs of the flow
 
-   ====  ==========================  =========  ======  ========  =======  ========  ===  ======  =======================
-   Run   Change                      Stage      WNS     TNS       Hold     Overflow  DRC  Area    Record
-   ====  ==========================  =========  ======  ========  =======  ========  ===  ======  =======================
-   R01   first synthesis, S = 8      synthesis  -422    -429373   n/a      n/a       n/a  9,407   r01_first_synthesis.rst
-   R02   SURVIVORS 6, 7, 10          synthesis  -265     n/a      n/a      n/a       n/a  6,825   r02_survivors.rst
-   R03   placement, S = 8            placement  +64.4    0        n/a      n/a       n/a  n/a     r03_placement_s8.rst
-   R04   trial global route, S = 8   groute     +6.5     0        n/a      0         n/a  n/a     r03_placement_s8.rst
-   ====  ==========================  =========  ======  ========  =======  ========  ===  ======  =======================
+   ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
+   Run   Change                          Stage        WNS     TNS     Hold   Overflow  DRC  Area   Record
+   ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
+   R01   first synthesis, S = 8          synthesis    -422    -429k   -      -         -    9407   r01_first_synthesis
+   R02   SURVIVORS 6, 7 and 10           synthesis    -265    -       -      -         -    6825   r02_survivors
+   R03   first placement, S = 8          placement    +64.4   0       -      -         -    -      r03_placement_s8
+   R03   trial global route, S = 8       groute       +6.5    0       -      0         -    -      r03_placement_s8
+   R04   wide SLVT allowed, S = 6        route        +48.0   0       +9.9   0         0    -      r04_whatif
+   R04   wide SLVT barred, S = 6         placement    +69.6   0       -      -         -    -      r04_whatif
+   R04   wide SLVT barred, S = 6         route        +65.6   0       -      0         0    -      r04_whatif
+   R05   first whole sign-off            sign-off     +66.4   0       +11.9  0         0    9024   r05_whole_signoff
+   R05   grid and scan_en mended         sign-off     +53.9   0       +14.4  0         0    9087   r05_whole_signoff
+   R06   clean rebuild, recorded         sign-off     +53.9   0       +14.4  0         0    9087   r06_final
+   ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
+
+R04's route figures come from trial copies of the working tree; the
+"what-if" column of the late kit update for each layout is in that record.

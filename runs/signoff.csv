@@ -1,0 +1,18 @@
+name,figure,value
+rdoq,bench_latency_32x32_cycles,920
+rdoq,bench_workload_cycles,33135
+rdoq,bench_workload_positions,33117
+rdoq,cell_area_um2,9086.81
+rdoq,core_area_um2,45456.6
+rdoq,die_area_um2,46612.2
+rdoq,excepted_endpoints,754
+rdoq,exceptions,26
+rdoq,hold_slack_ns,0.014362
+rdoq,max_delays_ns,1.25
+rdoq,period_ns,1.25
+rdoq,power_mw,123.425
+rdoq,setup_slack_ns,0.053932
+rdoq,synth_cells,52887
+rdoq,timed_endpoints,27830
+rdoq,wire_length_um,616451
+rdoq,workload_cycles_per_position,1.00054
