@@ -21,7 +21,7 @@ RTL_KIT_CELLS = $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(RTL_FI
 CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
 CELL_LIBERTY  = $(foreach family,$(CELL_FAMILIES),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_*VT_SS_nldm_*.lib*))
 
-.PHONY: scan-sim xprop eqcheck
+.PHONY: scan-sim xprop equivalence
 
 # The scan stage writes its netlist and chain report with its database
 $(STAGE_NETLIST) $(CHAIN_REPORT): $(SCAN_DB) ;
@@ -57,7 +57,7 @@ xprop: $(RTL_FILES) $(XPROP_BENCH)
 # Equivalence of the last CI netlist and the RTL
 # ============================================================================
 
-eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES)
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES)
 	@$(call make_folder,$(VERIFY_DIR)/equivalence)
 	@tclsh scripts/remove_output_port.tcl $(EQUIVALENCE_NETLIST) scan_out $(VERIFY_DIR)/equivalence_netlist.v
 	@$(call equivalence,$$(readlink -m $(VERIFY_DIR)/equivalence),$(VERIFY_DIR)/equivalence_netlist.v,$(SYNTH_STAGES),$(RTL_FILES)) \
