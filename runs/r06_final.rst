@@ -84,12 +84,13 @@ The project's own checks on the same layout all passed.
    four-state outputs           0 unknown samples in 10,501 core cycles
    floorplan and scan targets   48.00% at floorplan, 4.00:1, 16 macros R0/MY
    SLVT share                   12.7% of instances, limit 25%
-   clock report                 core_clk skew 32.9 ps slow, 28.7 ps fast
+   clock report                 core_clk skew 32.9 ps slow, limit 62.5 ps
    late kit update what-if      +37.7 ps, 0 failing endpoints, 3,122 banned
    ===========================  =============================================
 
 Not checked here: LVS treats the SRAMs as black boxes (the kit ships no
 SRAM layout), and the timing of paths through the SRAMs rests on their
 typical-only views with a 10% derate, so those figures are estimates. Hold
-at FF keeps 14 ps. The clock report states figures and has no limit of its
-own; the sign-off command's clocks check holds skew and port skew.
+at FF keeps 14 ps. The clock report's skew limit (5% of each period) was
+added after this run and checked on its layout: it passes at 5% and fails,
+as it should, at 1% (32.9 ps against 12.5 ps).

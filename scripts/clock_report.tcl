@@ -70,6 +70,8 @@ foreach clock {core_clk fab_clk} {
     }
     set clock_mean [lindex [statistics $all] 2]
     dict set means $clock $clock_mean
+    lassign [statistics $all] count least mean most
+    dict set skews $clock [expr {$most - $least}]
 
     say [format "%-14s %6s %8s %8s %8s %8s" $clock registers least mean most skew]
     say [row all $all]
@@ -94,4 +96,28 @@ foreach inst [$block getInsts] {
              [expr {$latency - [dict get $means core_clk]}]]
 }
 
+# Skew limit
+# Register skew of each clock is held to a share of its period (5% unless
+# SKEW_LIMIT_PCT says otherwise), the bound the plan gives the strip's trunk.
+set limit_pct 5.0
+if {[info exists ::env(SKEW_LIMIT_PCT)]} {
+    set limit_pct $::env(SKEW_LIMIT_PCT)
+}
+say ""
+set failed 0
+foreach clock {core_clk fab_clk} {
+    set period [get_property [get_clocks $clock] period]
+    set limit  [expr {$period * $limit_pct / 100.0}]
+    set skew   [dict get $skews $clock]
+    set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    say [format "skew %-8s %s %.1f ps, limit %.1f ps (%.1f%% of %.0f ps)" $clock $verdict $skew $limit $limit_pct $period]
+}
+
 close $report
+
+if {$failed} {
+    error "clock skew over its limit"
+}
