@@ -702,11 +702,12 @@ Total                                16     14,775
 =================  ================  =====  ==============
 
 The floorplan script sizes the core from the synthesized netlist. The figures
-below are those of the first floorplan at ``SURVIVORS`` = 6, whose netlist held
-about 7,153 um2 of cells. At a starting utilization of 48%, counting cells and
-macros, the core needs (7,153 + 14,775) / 0.48, about 45,680 um2. A 4:1 strip
-on the row and site grid gives a core of 427.248 x 106.920 um, and a margin of
-1.08 um gives a die of 429.408 x 109.080 um. Every macro stands flush with the
+below are those of the signed-off layout at ``SURVIVORS`` = 6
+(``runs/r06_final.rst``), whose netlist held about 7,040 um2 of cells. At a
+starting utilization of 48%, counting cells and macros, the core needs
+(7,040 + 14,775) / 0.48, about 45,450 um2. A 4:1 strip on the row and site
+grid gives a core of 426.222 x 106.650 um, and a margin of 1.08 um gives a
+die of 428.382 x 108.810 um. Every macro stands flush with the
 north edge of the core. The 84 um macros leave about 23 um of rows below them,
 and a table column (42 + 5.4 + 21.6 = 69.0 um) leaves about 38 um.
 
@@ -799,7 +800,7 @@ placement, against the limit of 25%, and is used only where slack needs it.
 11.1 Scan
 ---------
 
-Every flop is a scan flop except 14 flops of the synchronizers and the reset
+Every flop is a scan flop except the flops of the synchronizers and the reset
 catch stages, which stay plain and off the chains. The reset synchronizers are
 bypassed by ``scan_mode``. The scan flops are stitched into 16 chains of at
 most 500, ordered by location, and each chain holds one clock domain. The
@@ -808,12 +809,12 @@ chains at ``SURVIVORS`` = 6 are listed below.
 ========  ======  ==============  =====
 Clock     Chains  Flops a chain   Flops
 ========  ======  ==============  =====
-core_clk  15      382 or 383      5,731
+core_clk  15      389 or 390      5,843
 fab_clk   1       170             170
-Total     16                      5,901
+Total     16                      6,013
 ========  ======  ==============  =====
 
-The core chains have room for 7,500 flops, a margin of about 24%. At
+The core chains have room for 7,500 flops, a margin of about 22%. At
 ``SURVIVORS`` = 10 synthesis counts 7,439 registers in all
 (``runs/r02_survivors.rst``), which still fit.
 
