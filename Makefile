@@ -8,6 +8,7 @@ include flow/vt_plan.mk
 include flow/flow.mk
 include flow/kit_update.mk
 include flow/verify.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/rdoq.toml
 SIGNOFF_DIR    = build/signoff
@@ -37,7 +38,7 @@ signoff-ci:
 # Sign-off
 # ============================================================================
 
-.PHONY: check-slvt-final whatif-final picture-final own-checks
+.PHONY: check-slvt-final picture-final own-checks
 
 check-slvt-final: $(FINAL_DB)
 	$(call run_check,slvt_share,LAYOUT=$(FINAL_DB),slvt_final)
@@ -61,9 +62,12 @@ own-checks: $(FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Everything from the sources to GDS and the hand-off views, the sign-off
-# command, then the project's own checks
-signoff: $(FINAL_GDS) handoff
+# Everything from the sources to GDS and the hand-off views, the late kit
+# update's ECO on the frozen layout, the sign-off command on both, then the
+# project's own checks
+signoff: $(FINAL_GDS) handoff eco
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/rdoq; status=$$?; \
+	signoff run signoff/rdoq_eco.toml --out $(SIGNOFF_DIR)/rdoq_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
 	exit $$status

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# eco.mk  Late kit update ECO on the frozen routed layout
+# ----------------------------------------------------------------------------
+
+ECO_DIR       = $(BUILD_DIR)/rdoq_eco
+ECO_DB        = $(ECO_DIR)/rdoq_eco.odb
+ECO_DEF       = $(ECO_DIR)/rdoq_eco.def
+ECO_GDS       = $(ECO_DIR)/rdoq_eco.gds
+ECO_START_DEF = $(ECO_DIR)/start/rdoq_final.def
+ECO_SHARE     = 4
+
+.PHONY: eco eco-check
+
+eco: $(ECO_GDS) $(ECO_START_DEF)
+
+$(eval $(call stage_inputs,eco,$(FINAL_DB) $(BANNED_CELLS) flow/eco.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)))
+
+# The frozen database is only read; the ECO writes its own folder
+$(ECO_DB): $(call stamp,eco)
+	@$(call make_folder,$(ECO_DIR))
+	@$(call make_folder,$(LOG_DIR))
+	@echo "stage eco"
+	@FROZEN_DB=$(FINAL_DB) ECO_DIR=$(ECO_DIR) \
+	    $(call pnr,flow/eco.tcl,$(LOG_DIR)/eco.log) || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
+	@cat $(ECO_DIR)/eco_counts.txt
+
+$(ECO_DEF): $(ECO_DB)
+
+$(ECO_GDS): $(ECO_DEF) flow/gds.py
+	@echo "stage eco gds"
+	@$(call stream,flow/gds.py,$(ECO_DEF),$@,$(LOG_DIR)/eco_gds.log) || { tail -5 $(LOG_DIR)/eco_gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/eco_gds.log
+
+# Start of the sign-off's frozen comparison
+$(ECO_START_DEF): $(FINAL_DB)
+	@$(call make_folder,$(dir $@))
+	cp $(BLOCK_DIR)/final/rdoq_final.def $@
+
+eco-check: $(ECO_DEF) $(ECO_START_DEF)
+	python3 scripts/eco_check.py --start $(ECO_START_DEF) --eco $(ECO_DEF) \
+	    --banned $(BANNED_CELLS) --share $(ECO_SHARE)
