@@ -28,6 +28,7 @@ not give.
    R05   first whole sign-off            sign-off     +66.4   0       +11.9  0         0    9024   r05_whole_signoff
    R05   grid and scan_en mended         sign-off     +53.9   0       +14.4  0         0    9087   r05_whole_signoff
    R06   clean rebuild, recorded         sign-off     +53.9   0       +14.4  0         0    9087   r06_final
+   R07   late kit update ECO, recorded   sign-off     +47.0   0       +7.5   0         0    9133   r07_eco
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the

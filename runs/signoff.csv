@@ -16,3 +16,20 @@ rdoq,synth_cells,52887
 rdoq,timed_endpoints,27830
 rdoq,wire_length_um,616451
 rdoq,workload_cycles_per_position,1.00054
+rdoq_eco,bench_latency_32x32_cycles,920
+rdoq_eco,bench_workload_cycles,33135
+rdoq_eco,bench_workload_positions,33117
+rdoq_eco,cell_area_um2,9133.15
+rdoq_eco,core_area_um2,45456.6
+rdoq_eco,die_area_um2,46612.2
+rdoq_eco,excepted_endpoints,754
+rdoq_eco,exceptions,26
+rdoq_eco,hold_slack_ns,0.007465
+rdoq_eco,max_delays_ns,1.25
+rdoq_eco,period_ns,1.25
+rdoq_eco,power_mw,123.793
+rdoq_eco,setup_slack_ns,0.04702
+rdoq_eco,synth_cells,52887
+rdoq_eco,timed_endpoints,27830
+rdoq_eco,wire_length_um,619037
+rdoq_eco,workload_cycles_per_position,1.00054

@@ -39,7 +39,7 @@ four surviving mutants while the run was under way.
 | DRC, LVS | clean | 0 violations; LVS with the SRAMs as black boxes |
 | Coverage | 90% lines and branches | 99.7% and 99.3% |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 |
-| Late kit update what-if | ECO within 4% of instances | +37.7 ps with every ban applied, 0 failing endpoints |
+| Late kit update ECO | no banned cell, at most 4% of other instances changed, macros and pins unmoved, signed off | 3,122 banned replaced, 6 others changed (budget 2,716), macros and pins unmoved; **SIGNOFF PASS** (R07): setup +47.0 ps, hold +7.5 ps |
 
 ## State
 
@@ -48,12 +48,19 @@ synthesis, core 426.222 x 106.650 um = 45,457 um2 and die 428.382 x
 108.810 um = 46,612 um2 at the 48% starting utilization). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The baseline is signed off (R06). Still open:
+The baseline (R06) and the late kit update's ECO (R07,
+`runs/r07_eco.rst`) are both signed off. The ECO is `make eco`, a script
+on the frozen routed database (`flow/eco.tcl`), judged by its own
+configuration `signoff/rdoq_eco.toml` with the same limits, the update's
+extraction rules and a `[frozen]` table, and by `scripts/eco_check.py`. It
+closed with no RTL change because the Vt plan keeps SLVT gates of three or
+more inputs out of the baseline, since the update would have cost them 95
+to 120 ps (`runs/r04_whatif.rst`). Still open:
 
-- The late kit update's ECO (a script on the frozen routed database with
-  its own sign-off configuration) is not written. The what-if timing of
-  every layout shows it closable: the Vt plan keeps SLVT gates of three or
-  more inputs out, since they cost 95 to 120 ps (`runs/r04_whatif.rst`).
+- The ECO's `[frozen]` table excepts the name patterns of repair cells
+  (about 12,500 cells) so that 1,466 legalized replacements may move;
+  `scripts/eco_check.py` holds every other cell to its place by name. Hold
+  at FF after the ECO is +7.5 ps.
 - The coefficient port takes the beats of the block that the trellis is
   walking at most every other cycle (no throughput is lost).
 - On a single-slave bus, where HREADY is wired back from `ahb_hreadyout`,
@@ -91,6 +98,7 @@ counts as signed off.
 | `make bench` | All bench runs on the RTL |
 | `make final gds` | The flow from synthesis to the merged GDS under `build/rdoq/` |
 | `make handoff` | Hand-off views: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
-| `make signoff` | The whole flow from a clean build, the sign-off command, and the project's own checks |
+| `make eco eco-check` | The late kit update's ECO on the frozen layout, under `build/rdoq_eco/`, and its own check |
+| `make signoff` | The whole flow from a clean build, the ECO, the sign-off command on both layouts, and the project's own checks |
 
 `build/` is a link to a folder under `/var/cache`, made by hand or by CI.
