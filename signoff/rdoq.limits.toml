@@ -85,3 +85,9 @@ max = 1.02
 [[goal]]
 figure = "bench_max_latency_32x32_cycles"
 max = 2100
+
+# Outline at the 48% starting utilization, fixed at RTL freeze
+# (die 428.382 x 108.810 um)
+[[goal]]
+figure = "die_area_um2"
+max = 46613
