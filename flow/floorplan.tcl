@@ -19,11 +19,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# Core from the synthesized cell area and the macros' outlines at 48%
-# utilization, four times as wide as high
-set utilization 0.48
-set aspect      4.0
+# The outline is frozen, so that the pins agreed with the neighbours hold
+# through any change of the netlist. The utilization that results is only
+# reported.
+set die_width   428.382
+set die_height  108.810
 set core_margin 1.08
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -36,6 +39,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite asap7sc7p5t]
@@ -44,11 +48,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "the frozen core is not a whole number of sites and rows"
+    }
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -58,8 +62,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Signals stay below M8 and M9, which carry the power mesh
 set_routing_layers -signal M2-M7
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-          $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f%%, core %.3f x %.3f um, die %.3f x %.3f um" \
+          $cell_area $macro_area $utilization $core_width $core_height $die_width $die_height]
 
 # ============================================================================
 # Macros
@@ -247,22 +251,76 @@ tapcell \
 # Pins
 # ============================================================================
 
-proc port_names {pattern} {
-    lmap port [get_ports $pattern] { get_name $port }
+# Every signal pin from the agreed table, placed exactly as written there.
+# The shapes are drawn in the database, because place_pin rounds a pin of an
+# odd size (the 0.069 um depth on M6 and M7) up to the next even one.
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : [file join [file dirname [info script]] pin_order.csv]}]
+set columns   {edge order pin layer offset_um pitch_um width_um depth_um}
+
+set handle [open $pin_table]
+set rows {}
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line ,]
+    if {$fields eq $columns} continue
+    if {[llength $fields] != [llength $columns]} {
+        error "$pin_table: cannot read '$line'"
+    }
+    lappend rows $fields
+}
+close $handle
+
+set tech [[ord::get_db] getTech]
+set die  [$block getDieArea]
+set placed {}
+foreach row $rows {
+    lassign $row edge order name layer_name offset pitch width depth
+    if {[dict exists $placed $name]} {
+        error "$pin_table: $name has more than one row"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "$pin_table: $name is no port of the design"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+        error "$pin_table: $name on $layer_name, which is no routing layer"
+    }
+
+    # Offsets run from the west end of the north and south edges and from
+    # the south end of the west and east edges
+    set size  [expr {round($width * $dbu)}]
+    set reach [expr {round($depth * $dbu)}]
+    set x0    [expr {[$die xMin] + round($offset * $dbu) - $size / 2}]
+    set y0    [expr {[$die yMin] + round($offset * $dbu) - $size / 2}]
+    switch -- $edge {
+        north   { set box [list $x0 [expr {[$die yMax] - $reach}] [expr {$x0 + $size}] [$die yMax]] }
+        south   { set box [list $x0 [$die yMin] [expr {$x0 + $size}] [expr {[$die yMin] + $reach}]] }
+        west    { set box [list [$die xMin] $y0 [expr {[$die xMin] + $reach}] [expr {$y0 + $size}]] }
+        east    { set box [list [expr {[$die xMax] - $reach}] $y0 [$die xMax] [expr {$y0 + $size}]] }
+        default { error "$pin_table: $name on no edge '$edge'" }
+    }
+
+    foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}$box
+    $pin setPlacementStatus FIRM
+    dict set placed $name 1
 }
 
-# Edge stretch over a pair of macros as placed
-proc span_of {pair} {
-    global dbu
-    lassign $pair west east
-    format "%.3f-%.3f" [expr {double([[$west getBBox] xMin]) / $dbu}] [expr {double([[$east getBBox] xMax]) / $dbu}]
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} {
+        lappend unplaced [$bterm getName]
+    }
 }
-
-set_io_pin_constraint -pin_names [port_names coef_*] -region top:[span_of $coefficient_macros]
-set_io_pin_constraint -pin_names [port_names lvl_*]  -region bottom:[span_of $traceback_macros]
-set_io_pin_constraint -pin_names [port_names {ahb_* core_clk fab_clk core_rst_n fab_rst_n scan_*}] -region left:*
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+if {[llength $unplaced]} {
+    error "$pin_table: no row for [llength $unplaced] ports, such as [join [lrange $unplaced 0 4] {, }]"
+}
+puts "Floorplan: [dict size $placed] pins from $pin_table"
 
 # ============================================================================
 # Results

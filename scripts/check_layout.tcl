@@ -1,12 +1,14 @@
 # ----------------------------------------------------------------------------
-# check_layout.tcl  Floorplan, pin, macro and scan chain targets
+# check_layout.tcl  Outline, pin, macro and scan chain targets
 # ----------------------------------------------------------------------------
 
 set script_dir [file dirname [info script]]
 
 set target_utilization 48.0
 set utilization_slack  1.0
-set target_aspect      4.0
+set frozen_die         {0 0 428.382 108.810}
+set frozen_core        {1.08 1.08 427.302 107.730}
+set pin_table          [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : [file join $script_dir .. flow pin_order.csv]}]
 set least_channel      5.0
 set least_pin_channel  15.0
 set least_halo         1.0
@@ -97,10 +99,30 @@ proc check_floorplan {} {
     result utilization [expr {abs($utilization - $::target_utilization) <= $::utilization_slack}] \
         [format "%.2f %% of the core (cells and macros, taps aside), target %.0f +- %.0f" \
              $utilization $::target_utilization $::utilization_slack]
+}
 
-    set aspect [expr {$core_width / $core_height}]
-    result outline [expr {abs($aspect - $::target_aspect) < 0.1}] \
-        [format "core %.3f x %.3f um, %.2f:1, target %.0f:1" $core_width $core_height $aspect $::target_aspect]
+# ============================================================================
+# Frozen outline
+# ============================================================================
+
+proc microns {box} {
+    lmap value [corners $box] { format %.3f [um $value] }
+}
+
+proc check_outline {} {
+    set die  [microns [$::block getDieArea]]
+    set core [microns [$::block getCoreArea]]
+    set want_die  [lmap value $::frozen_die  { format %.3f $value }]
+    set want_core [lmap value $::frozen_core { format %.3f $value }]
+    set faults {}
+    if {$die ne $want_die} {
+        lappend faults "die ($die), frozen ($want_die)"
+    }
+    if {$core ne $want_core} {
+        lappend faults "core ($core), frozen ($want_core)"
+    }
+    result outline [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [join $faults "; "] : "die ($die) and core ($core) um as frozen"}]
 }
 
 # ============================================================================
@@ -224,53 +246,124 @@ proc span_of {master_name} {
     list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]
 }
 
+# Rows of the agreed pin table by port name
+proc read_pin_table {path} {
+    set columns {edge order pin layer offset_um pitch_um width_um depth_um}
+    set handle [open $path]
+    set text   [read $handle]
+    close $handle
+
+    set rows {}
+    foreach line [split $text \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line ,]
+        if {$fields eq $columns} continue
+        if {[llength $fields] != [llength $columns]} {
+            error "$path: cannot read '$line'"
+        }
+        lassign $fields edge order name layer offset pitch width depth
+        if {[dict exists $rows $name]} {
+            error "$path: $name has more than one row"
+        }
+        dict set rows $name [list $edge $layer [format %.3f $offset] [format %.3f $width] [format %.3f $depth]]
+    }
+    if {![dict size $rows]} {
+        error "$path: no rows"
+    }
+    return $rows
+}
+
+# Edge, layer, centre offset from the edge's start, width along the edge and
+# depth into the die of a pin shape
+proc pin_place {box die} {
+    lassign [corners $box] x0 y0 x1 y1
+    lassign [corners $die] dx0 dy0 dx1 dy1
+    set edges {}
+    if {$y1 == $dy1} { lappend edges north }
+    if {$y0 == $dy0} { lappend edges south }
+    if {$x0 == $dx0} { lappend edges west }
+    if {$x1 == $dx1} { lappend edges east }
+    if {[llength $edges] != 1} {
+        set edge [expr {[llength $edges] ? [join $edges /] : "inside"}]
+    } else {
+        set edge [lindex $edges 0]
+    }
+    if {$edge in {north south}} {
+        set place [list [expr {($x0 + $x1) / 2.0 - $dx0}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    } else {
+        set place [list [expr {($y0 + $y1) / 2.0 - $dy0}] [expr {$y1 - $y0}] [expr {$x1 - $x0}]]
+    }
+    concat [list $edge [[$box getTechLayer] getName]] [lmap value $place { format %.3f [um $value] }]
+}
+
 proc check_pins {} {
-    set die [$::block getDieArea]
-    set coefficient_span [span_of fakeram_256x128]
-    set traceback_span   [span_of fakeram7_256x256]
+    set die   [$::block getDieArea]
+    set table [read_pin_table $::pin_table]
 
     set faults {}
     set count 0
+    set seen  {}
     foreach bterm [$::block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
-        set pins [$bterm getBPins]
-        if {![llength $pins]} {
-            lappend faults "$name has no pin"
+        dict set seen $name 1
+        if {![dict exists $table $name]} {
+            lappend faults "$name has no row in the table"
             continue
         }
-        incr count
-        foreach pin $pins {
+        set boxes {}
+        foreach pin [$bterm getBPins] {
             if {[$pin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
                 lappend faults "$name is not placed"
             }
-            foreach box [$pin getBoxes] {
-                set layer [[$box getTechLayer] getName]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set side ""
-                if {[$box yMax] >= [$die yMax]} { set side top }
-                if {[$box yMin] <= [$die yMin]} { set side bottom }
-                if {[$box xMin] <= [$die xMin]} { set side left }
-                if {[$box xMax] >= [$die xMax]} { set side right }
+            lappend boxes {*}[$pin getBoxes]
+        }
+        if {[llength $boxes] != 1} {
+            lappend faults "$name has [llength $boxes] pin shapes, not one"
+            continue
+        }
+        incr count
+        lassign [dict get $table $name] edge layer offset width depth
+        lassign [pin_place [lindex $boxes 0] $die] is_edge is_layer is_offset is_width is_depth
+        if {$is_edge ne $edge} {
+            lappend faults "$name on the $is_edge edge, table $edge"
+        } elseif {$is_layer ne $layer} {
+            lappend faults "$name on $is_layer, table $layer"
+        } elseif {$is_offset ne $offset} {
+            lappend faults "$name at $is_offset um on the $edge edge, table $offset"
+        } elseif {$is_width ne $width || $is_depth ne $depth} {
+            lappend faults "$name $is_width by $is_depth um, table $width by $depth"
+        }
+    }
+    foreach name [dict keys $table] {
+        if {![dict exists $seen $name]} {
+            lappend faults "the table's $name is no port"
+        }
+    }
+    result pins [expr {$count > 0 && ![llength $faults]}] \
+        [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 9] {; }]" : "$count pins on their edge, layer, offset and size of [file tail $::pin_table]"}]
 
-                switch -glob -- $name {
-                    coef_*  { set want top;    set layers {M5 M7}; set span $coefficient_span }
-                    lvl_*   { set want bottom; set layers {M5 M7}; set span $traceback_span }
-                    default { set want left;   set layers {M4 M6}; set span {} }
-                }
-                if {$side ne $want} {
-                    lappend faults "$name on the [expr {$side eq {} ? {inside} : $side}] edge, not $want"
-                } elseif {$layer ni $layers} {
-                    lappend faults "$name on $layer, not [join $layers /]"
-                } elseif {[llength $span] && ($x < [lindex $span 0] || $x > [lindex $span 1])} {
-                    lappend faults [format "%s at x %.2f um, beside its macros (%.2f to %.2f)" $name [um $x] \
-                                        [um [lindex $span 0]] [um [lindex $span 1]]]
+    # The coef_ pins stand over the coefficient buffers and the lvl_ pins
+    # under the traceback ring
+    set spans [dict create coef_* [span_of fakeram_256x128] lvl_* [span_of fakeram7_256x256]]
+    set strays {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        dict for {pattern span} $spans {
+            if {![string match $pattern $name]} continue
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    if {$x < [lindex $span 0] || $x > [lindex $span 1]} {
+                        lappend strays [format "%s at x %.3f um, beside its macros (%.3f to %.3f)" $name [um $x] \
+                                            [um [lindex $span 0]] [um [lindex $span 1]]]
+                    }
                 }
             }
         }
     }
-    result pins [expr {$count > 0 && ![llength $faults]}] \
-        [expr {[llength $faults] ? [join [lrange $faults 0 9] "; "] : "$count pins: coef_ north over the coefficient buffers, lvl_ south under the traceback ring, others west"}]
+    result pin_spans [expr {![llength $strays]}] \
+        [expr {[llength $strays] ? [join [lrange $strays 0 9] "; "] : "coef_ pins over the coefficient buffers, lvl_ pins under the traceback ring"}]
 }
 
 # ============================================================================
@@ -461,7 +554,7 @@ if {[catch {load $layout} message]} {
 } else {
     puts "layout: $layout"
     foreach check $::env(CHECKS) {
-        if {$check ni {floorplan macros pins layers scan}} {
+        if {$check ni {floorplan outline macros pins layers scan}} {
             result $check 0 "no such check"
         } elseif {[catch {check_$check} message]} {
             result $check 0 "cannot run: $message"
