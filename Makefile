@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/kit_update.mk
 include flow/verify.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/rdoq.toml
 SIGNOFF_DIR    = build/signoff
@@ -56,18 +57,31 @@ own-checks: $(FINAL_GDS)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BLOCK_DIR)/final/rdoq_final.v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xprop                                             || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory check-layout check-place                          || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory check-final-pins                                  || failed="$$failed final-pins"; \
 	$(MAKE) --no-print-directory check-slvt-final                                  || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory clock-report                                      || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory whatif-route                                      || failed="$$failed whatif"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Everything from the sources to GDS and the hand-off views, the late kit
-# update's ECO on the frozen layout, the sign-off command on both, then the
-# project's own checks
-signoff: $(FINAL_GDS) handoff eco
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/rdoq; status=$$?; \
-	signoff run signoff/rdoq_eco.toml --out $(SIGNOFF_DIR)/rdoq_eco || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-check || status=1; \
-	exit $$status
+# Everything from the sources to GDS, the late kit update's ECO and the
+# hand-off views of both, the project's own checks, then the sign-off
+# command on both layouts. Every part runs even when an earlier one fails.
+# The release is make signoff SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED  = $(BUILD_DIR)/signoff.failed
+
+# Each part is a line of its own, with a marker file for the verdict: make -n
+# runs every line that holds $(MAKE), and would otherwise start the sign-off
+# command too
+signoff: $(FINAL_GDS) eco
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory handoff handoff-eco         || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-views check-views-eco || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory own-checks                  || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco-check                   || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) \
+	    || touch $(SIGNOFF_FAILED)
+	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) \
+	    || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a part failed, see above"; exit 1; fi

@@ -25,15 +25,17 @@ CTS_DB        = $(BLOCK_DIR)/cts/rdoq_cts.odb
 ROUTE_DB      = $(BLOCK_DIR)/route/rdoq_route.odb
 FINAL_DB      = $(BLOCK_DIR)/final/rdoq_final.odb
 FINAL_GDS     = $(BLOCK_DIR)/final/rdoq_final.gds
-HANDOFF_DIR   = $(BLOCK_DIR)/handoff
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rdoq.gds rdoq.lef rdoq_slow.lib rdoq_fast.lib rdoq.v \
-                  rdoq_slow.spef rdoq_fast.spef rdoq_func.sdc rdoq_shift.sdc)
 FLOW_REPORTS  = flow/reports.tcl
+FLOW_PADDING  = flow/padding.tcl
 FLOW_REGIONS  = flow/regions.tcl
 
-export BLOCK_DIR FUNC_SDC
+# Cells that the late kit update bans, which placement pads for the ECO
+KIT_UPDATE_DIR = $(BUILD_DIR)/kit_update
+BANNED_CELLS   = $(KIT_UPDATE_DIR)/banned_cells.txt
 
-.PHONY: synth floorplan pdn scan place cts route final gds handoff clock-report ci-flow check-constraints check-layout check-place check-slvt pictures early flow-clean
+export BLOCK_DIR FUNC_SDC KIT_UPDATE_DIR BANNED_CELLS
+
+.PHONY: synth floorplan pdn scan place cts route final gds clock-report ci-flow check-constraints check-layout check-place check-slvt pictures early flow-clean
 
 # ============================================================================
 # Stages
@@ -48,7 +50,6 @@ cts:       $(CTS_DB)
 route:     $(ROUTE_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
-handoff:   $(HANDOFF_VIEWS)
 
 # build/ may be a link to a folder that does not exist yet
 make_folder = mkdir -p "$$(readlink -m $(1))"
@@ -79,12 +80,12 @@ $(call stamp,$(1)): FORCE | $(filter $(BUILD_DIR)/%,$(2))
 endef
 
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS)))
-$(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)))
+$(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_order.csv $(FLOW_LIBRARIES) $(FUNC_SDC)))
 $(eval $(call stage_inputs,pdn,$(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_LIBRARIES)))
 $(eval $(call stage_inputs,scan,$(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES)))
-$(eval $(call stage_inputs,place,$(SCAN_DB) flow/place.tcl $(FLOW_LIBRARIES) $(FUNC_SDC)))
-$(eval $(call stage_inputs,cts,$(PLACE_DB) flow/cts.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
-$(eval $(call stage_inputs,route,$(CTS_DB) flow/route.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
+$(eval $(call stage_inputs,place,$(SCAN_DB) flow/place.tcl $(FLOW_PADDING) $(BANNED_CELLS) $(FLOW_LIBRARIES) $(FUNC_SDC)))
+$(eval $(call stage_inputs,cts,$(PLACE_DB) flow/cts.tcl $(FLOW_PADDING) $(BANNED_CELLS) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
+$(eval $(call stage_inputs,route,$(CTS_DB) flow/route.tcl $(FLOW_PADDING) $(BANNED_CELLS) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
 $(eval $(call stage_inputs,final,$(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC)))
 $(eval $(call stage_inputs,gds,$(FINAL_DB) flow/gds.py))
 
@@ -138,45 +139,6 @@ $(FINAL_GDS): $(call stamp,gds)
 	@tail -1 $(LOG_DIR)/gds.log
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Liberty of each corner from its own session, with constraints that have
-# no driving cell on the ports
-$(HANDOFF_DIR)/rdoq_views.sdc: $(FUNC_SDC)
-	@$(call make_folder,$(HANDOFF_DIR))
-	grep -v "^set_driving_cell" $< > $@
-
-$(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq.lef: $(FINAL_DB) $(HANDOFF_DIR)/rdoq_views.sdc flow/views.tcl $(FLOW_LIBRARIES)
-	@echo "views slow"
-	@VIEW_CORNER=slow VIEW_SDC=$(HANDOFF_DIR)/rdoq_views.sdc $(call pnr,flow/views.tcl,$(LOG_DIR)/views_slow.log) || { tail -20 $(LOG_DIR)/views_slow.log; exit 1; }
-
-$(HANDOFF_DIR)/rdoq_fast.lib: $(FINAL_DB) $(HANDOFF_DIR)/rdoq_views.sdc flow/views.tcl $(FLOW_LIBRARIES)
-	@echo "views fast"
-	@VIEW_CORNER=fast VIEW_SDC=$(HANDOFF_DIR)/rdoq_views.sdc $(call pnr,flow/views.tcl,$(LOG_DIR)/views_fast.log) || { tail -20 $(LOG_DIR)/views_fast.log; exit 1; }
-
-# The kit has one set of extraction rules, so both corners carry one SPEF
-$(HANDOFF_DIR)/rdoq_slow.spef $(HANDOFF_DIR)/rdoq_fast.spef: $(FINAL_DB)
-	@$(call make_folder,$(HANDOFF_DIR))
-	cp $(BLOCK_DIR)/final/rdoq_final.spef $@
-
-$(HANDOFF_DIR)/rdoq.gds: $(FINAL_GDS)
-	@$(call make_folder,$(HANDOFF_DIR))
-	cp $< $@
-
-$(HANDOFF_DIR)/rdoq.v: $(FINAL_DB)
-	@$(call make_folder,$(HANDOFF_DIR))
-	cp $(BLOCK_DIR)/final/rdoq_final.v $@
-
-$(HANDOFF_DIR)/rdoq_func.sdc: $(FINAL_DB)
-	@$(call make_folder,$(HANDOFF_DIR))
-	cp $(BLOCK_DIR)/final/rdoq_final.sdc $@
-
-$(HANDOFF_DIR)/rdoq_shift.sdc: $(SHIFT_SDC)
-	@$(call make_folder,$(HANDOFF_DIR))
-	cp $< $@
-
-# ============================================================================
 # Clock report
 # ============================================================================
 
@@ -209,14 +171,68 @@ check-constraints: $(SCAN_DB)
 	$(call run_check,check_constraints,LAYOUT=$(SCAN_DB) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=1,constraints_func)
 	$(call run_check,check_constraints,LAYOUT=$(SCAN_DB) SDC=$(SHIFT_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=0,constraints_shift)
 
-check-layout: $(SCAN_DB)
-	$(call run_check,check_layout,LAYOUT=$(FLOORPLAN_DB) CHECKS="floorplan macros pins layers",layout_floorplan)
-	$(call run_check,check_layout,LAYOUT=$(SCAN_DB) CHECKS="macros pins layers scan",layout_scan)
+check-layout: $(SCAN_DB) check-layout-cases
+	@python3 scripts/pin_order.py doc --table $(PIN_TABLE) --out $(PIN_DOC) --check
+	$(call run_check,check_layout,LAYOUT=$(FLOORPLAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="floorplan outline macros pins layers",layout_floorplan)
+	$(call run_check,check_layout,LAYOUT=$(SCAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan",layout_scan)
 
 # The placed layout: legal cells on the grid, and the same targets
 check-place: $(PLACE_DB)
 	$(call run_check,check_constraints,LAYOUT=$(PLACE_DB) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=1 LEGAL=1,place_constraints)
-	$(call run_check,check_layout,LAYOUT=$(PLACE_DB) CHECKS="macros pins layers scan",place_layout)
+	$(call run_check,check_layout,LAYOUT=$(PLACE_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan",place_layout)
+
+# ============================================================================
+# Frozen outline and pin order
+# ============================================================================
+
+PIN_TABLE   = flow/pin_order.csv
+PIN_DOC     = doc/pin_order.rst
+PIN_LAYOUT ?= $(BLOCK_DIR)/final/rdoq_final.def
+CASE_DIR    = $(CHECK_DIR)/layout_cases
+
+.PHONY: check-final-pins check-layout-cases
+
+# Outline and pins of a final DEF against the table: the flow's own by
+# default, or any other given as PIN_LAYOUT, such as an ECO's
+check-final-pins: $(filter $(FINAL_DB),$(PIN_LAYOUT:.def=.odb))
+	$(call run_check,check_layout,LAYOUT=$(PIN_LAYOUT) PIN_TABLE=$(PIN_TABLE) CHECKS="outline pins",pins_$(notdir $(basename $(PIN_LAYOUT))))
+
+# Bad inputs in tests/cases/layout. A case edits a copy of the floorplan's
+# DEF, or of the table when its name ends in _table. Its "# expect RUN:"
+# lines name each run that must fail (check, floorplan or doc) and a pattern
+# of the message it must fail with.
+check-layout-cases: $(FLOORPLAN_DB)
+	@$(call make_folder,$(CASE_DIR)/block)
+	@ln -sfn "$$(readlink -m $(BLOCK_DIR)/synth)" $(CASE_DIR)/block/synth
+	@missed=0; \
+	for case in $(sort $(wildcard tests/cases/layout/*.sed)); do \
+	    name=$$(basename $$case .sed); \
+	    layout=$(BLOCK_DIR)/floorplan/rdoq_floorplan.def; \
+	    table=$(PIN_TABLE); \
+	    if [[ $$name == *_table ]]; then \
+	        table=$(CASE_DIR)/$$name.csv; sed -f $$case $(PIN_TABLE) > $$table; \
+	    else \
+	        layout=$(CASE_DIR)/$$name.def; sed -f $$case $(BLOCK_DIR)/floorplan/rdoq_floorplan.def > $$layout; \
+	    fi; \
+	    runs=$$(sed -n 's/^# expect \([a-z]*\): /\1 /p' $$case); \
+	    [ -n "$$runs" ] || { echo "case $$name: MISSED, no expect line"; missed=1; }; \
+	    while read -r run pattern; do \
+	        [ -n "$$run" ] || continue; \
+	        log=$(CASE_DIR)/$$name.$$run.log; \
+	        case $$run in \
+	            check)     LAYOUT=$$layout PIN_TABLE=$$table CHECKS="outline pins" $(call pnr,scripts/check_layout.tcl,$$log) ;; \
+	            floorplan) BLOCK_DIR=$(CASE_DIR)/block PIN_TABLE=$$table $(call pnr,flow/floorplan.tcl,$$log) ;; \
+	            doc)       python3 scripts/pin_order.py doc --table $$table --out $(CASE_DIR)/$$name.rst > $$log 2>&1 ;; \
+	            *)         echo "no run $$run" > $$log; false ;; \
+	        esac && status=passed || status=failed; \
+	        if [ $$status = failed ] && grep -qE -- "$$pattern" $$log; then \
+	            echo "case $$name, $$run: FAIL as expected: $$(grep -m1 -E -- "$$pattern" $$log | cut -c1-150)"; \
+	        else \
+	            echo "case $$name, $$run: MISSED, the run $$status, see $$log"; missed=1; \
+	        fi; \
+	    done <<< "$$runs"; \
+	done; \
+	[ $$missed = 0 ] && echo "CHECK PASS: every layout case failed as expected" || { echo "CHECK FAIL: layout cases missed"; exit 1; }
 
 check-slvt: $(PLACE_DB)
 	$(call run_check,slvt_share,LAYOUT=$(PLACE_DB),slvt_place)

@@ -2,8 +2,6 @@
 # kit_update.mk  Late kit update and what-if timing of each stage
 # ----------------------------------------------------------------------------
 
-KIT_UPDATE_DIR = $(BUILD_DIR)/kit_update
-BANNED_CELLS   = $(KIT_UPDATE_DIR)/banned_cells.txt
 WHATIF_DIR     = $(BLOCK_DIR)/whatif
 WHATIF_THREADS = 4
 
@@ -14,8 +12,6 @@ WHATIF_REPAIR ?= 0
 # Wires of the what-if: extracted on a routed layout, else placement
 # estimates; global_route estimates them layer by layer at any stage
 WHATIF_PARASITICS ?=
-
-export KIT_UPDATE_DIR
 
 .PHONY: kit-update whatif-place whatif-cts whatif-route
 

@@ -1,27 +1,124 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Hand-off views of the final layout, one corner a session
+# views.tcl  Hand-off views of a routed database, one step a session
 # ----------------------------------------------------------------------------
 
-# VIEW_CORNER names the corner whose Liberty is written; with several
-# corners loaded, every view would take the slow corner's clock-to-output.
-# VIEW_SDC is the functional constraints without set_driving_cell, which
-# the timing model would otherwise count into every arc.
-set timing_corners [list $::env(VIEW_CORNER)]
+# VIEW_STEP names the step: parasitics, liberty, abstract or sdc. Liberty is
+# written with one corner loaded (VIEW_CORNER), because with several loaded
+# the fast view takes the slow corner's clock-to-output.
+set step $::env(VIEW_STEP)
+switch $step {
+    parasitics - abstract { set physical_only 1 }
+    liberty               { set timing_corners [list $::env(VIEW_CORNER)] }
+    sdc                   { set timing_corners {slow fast} }
+    default               { puts "views: unknown step $step"; exit 1 }
+}
 source [file join [file dirname [info script]] libraries.tcl]
 
-set block_dir $::env(BLOCK_DIR)
-set view_dir  $block_dir/handoff
+set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-read_db $block_dir/final/rdoq_final.odb
-set clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-read_spef $block_dir/final/rdoq_final.spef
+# Parasitics come from the DEF, in the session whose extraction the
+# sign-off command also uses
+if {$step eq "parasitics"} {
+    read_def $::env(VIEW_DEF)
+} else {
+    read_db $::env(VIEW_DB)
+}
 
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# One extraction serves SS, TT and FF, since the rules hold one corner. The
+# rules carry no via resistance, so the cuts take the values of the kit's
+# wire settings in ohms, as the sign-off extraction does; V9, which no
+# signal crosses, takes V8's.
+if {$step eq "parasitics"} {
+    set handle [open $::env(VIEW_RC)]
+    set via_ohms [dict create]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+            dict set via_ohms $via [expr {$kilohms * 1000.0}]
+        }
+    }
+    close $handle
+    if {![dict exists $via_ohms V8]} {
+        puts "views: no via resistance in $::env(VIEW_RC)"
+        exit 1
+    }
+    dict set via_ohms V9 [dict get $via_ohms V8]
+    dict for {via ohms} $via_ohms {
+        [[ord::get_db_tech] findLayer $via] setResistance $ohms
+        puts [format "views: %-3s %6.1f ohm a cut" $via $ohms]
+    }
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
+    write_spef $view_dir/rdoq_SS.spef
+    exit 0
+}
+
+# ============================================================================
+# Abstract and netlists
+# ============================================================================
+
+if {$step eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/rdoq.lef
+
+    # The logic netlist leaves out taps and fill; the one with supply pins
+    # keeps every cell for LVS
+    set physical_cells {}
+    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            lappend physical_cells $master
+        }
+    }
+    write_verilog -remove_cells $physical_cells $view_dir/rdoq.v
+    write_verilog -include_pwr_gnd $view_dir/rdoq_pg.v
+    exit 0
+}
+
+set clock_tree_built 1
+
+# ============================================================================
+# Constraints of a mode
+# ============================================================================
+
+# Written from both corners, so that each reference pin of a port budget is
+# the register nearest the mean arrival at both, as in the final stage
+if {$step eq "sdc"} {
+    foreach corner $timing_corners {
+        read_spef -corner $corner $::env(VIEW_SPEF)
+    }
+    read_sdc $::env(VIEW_MODE_SDC)
+    write_sdc -map_hpins $view_dir/rdoq_$::env(VIEW_MODE).sdc
+    exit 0
+}
+
+# ============================================================================
+# Liberty of one corner
+# ============================================================================
+
+# VIEW_SDC is the functional constraints without set_driving_cell, which
+# the timing model would otherwise count into every arc
 set corner $::env(VIEW_CORNER)
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name rdoq_$corner -cell_name rdoq $view_dir/rdoq_$corner.lib
 
-# The abstract once, with the slow corner
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/rdoq.lef
+# Port budgets count from the mean clock arrival at the registers, which
+# the model does not hold. It is written beside the model, with the port
+# transition that the specification's driver gives, for the view check.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set transition 0.0
+foreach port [all_inputs] {
+    set transition [expr {max($transition, [get_property $port slew_max])}]
 }
+
+set handle [open $view_dir/rdoq_${corner}_arrival.txt w]
+puts $handle "# Generated by flow/views.tcl from [file tail $::env(VIEW_DB)], corner $corner, ps"
+foreach clock {core_clk fab_clk} {
+    puts $handle [format "arrival     %-10s %8.1f" $clock [mean_clock_arrival $clock]]
+}
+puts $handle [format "transition  %-10s %8.1f" BUFx4_ASAP7_75t_R $transition]
+close $handle

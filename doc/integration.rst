@@ -1,0 +1,391 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Chip integration of the rdoq block
+.. ----------------------------------------------------------------------------
+
+==============================
+Dazaifu-RDOQ chip integration
+==============================
+
+1. Block
+========
+
+Dazaifu-RDOQ (``rdoq``) is delivered as one hardened ASAP7 block with 16 SRAM
+macros inside, one supply pair and two asynchronous clocks. Two databases are
+handed off. The baseline is the signed-off layout of run R06
+(``runs/r06_final.rst``). The ECO is the late kit update's ECO on that frozen
+layout, run R07 (``runs/r07_eco.rst``), extracted with the update's
+capacitance. Both have the same outline, pins and abstract (section 10).
+Every figure below names the run it comes from. The ports, their protocols
+and the registers are given in ``doc/interface.rst``, and the function in
+``doc/spec.rst``.
+
+
+2. Outline and abutment
+=======================
+
+The outline is given below (R06, unchanged by the ECO).
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Die                    428.382 x 108.810 um (46,612 um2), origin at (0, 0)
+Core                   426.222 x 106.650 um, 1.08 um inside every die edge
+Rows                   0.270 um high, on the kit's 0.054 um site
+=====================  ======================================================
+
+Signal pins lie on the north, south and west edges and touch the die edge.
+The east edge holds no pin, and a neighbour can abut it. The 1.08 um margin
+between core and die holds no cell. The abstract obstructs M1 to M9 over the
+whole outline, so the top must route no signal and place no cell over the
+block, and signals reach the block only at its pins.
+
+
+3. Power
+========
+
+The block has one domain, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its grid
+(``flow/pdn.tcl``) is listed below, from the rails up.
+
+=====  ==========  ==========  =======  ====================================
+Layer  Direction   Width (um)  Pitch    Use
+=====  ==========  ==========  =======  ====================================
+M1/M2  horizontal  0.018       0.27 um  cell rails, one per row
+M5     vertical    0.120       5.4 um   straps, 2.7 um over the SRAMs
+M6     horizontal  0.288       10.8 um  straps, 5.4 um over the SRAMs
+M7     vertical    0.544       10.8 um  straps
+M8     horizontal  1.600       10.8 um  mesh
+M9     vertical    1.600       10.8 um  mesh and supply pins
+=====  ==========  ==========  =======  ====================================
+
+Each pitch is that of one net, and ``VDD`` and ``VSS`` alternate at half of
+it. M8 and M9 are reserved for power. The supply pins are the M9 straps, 39
+of ``VDD`` and 39 of ``VSS``, each 1.6 um wide and running from y = 1.071 to
+107.739 um. The ``VDD`` straps are centred at x = 422.280 - 10.8k um and the
+``VSS`` straps at x = 416.880 - 10.8k um (k = 0 to 38). The top must connect
+both rails to every strap from above, through V9 to the Pad layer, since the
+block's M8 is obstructed. The top's own M9 straps, if any, must lie
+on these tracks.
+
+
+4. Pins
+=======
+
+The signal pins of both databases are listed by edge in the generated table
+below. Its columns give the order along the edge, the pin name, the layer, the
+offset of the pin's centre from the start of the edge (the west end of the
+north and south edges, the south end of the west edge), the pitch to the next
+pin on the same layer, and the pin's width along the edge and depth into the
+die. Pins are on M5 and M7 on the north and south edges and on M4 and M6 on
+the west edge.
+
+.. include:: pin_order.rst
+
+
+5. Clocks
+=========
+
+5.1 Clocks and modes
+--------------------
+
+The clocks are listed below. ``core_clk`` and ``fab_clk`` are asynchronous
+to each other and cross only through two-flop synchronizers
+(``doc/interface.rst``, section 7), so the top must declare them as
+asynchronous groups. In scan shift the tester drives both at 100 MHz.
+
+==========  ======  ============  ============  =================  ===========
+Clock       Pin     Func period   Shift period  Setup / hold       Registers
+                                                uncertainty, func
+==========  ======  ============  ============  =================  ===========
+core_clk    M4      1.250 ns      10 ns         38 / 8 ps          5,851
+fab_clk     M4      2.500 ns      10 ns         75 / 8 ps          182
+==========  ======  ============  ============  =================  ===========
+
+In shift both clocks take 75 / 8 ps. Both clock pins are on the west edge,
+and each clock has its own tree inside the block.
+
+5.2 Insertion delay
+-------------------
+
+The block's clock arrival at its registers is given below, measured by the
+clock report on the final layout (R06, ``clock_slow.txt`` and
+``clock_fast.txt``), late arrival with the 5% derate. The SRAM clock pins
+are not registers of the tree and are listed apart.
+
+==========  ======  ===============  ======  =========  =============
+Clock       Corner  Least / most     Mean    Skew       SRAM clock
+==========  ======  ===============  ======  =========  =============
+core_clk    SS      405.3 / 438.2    424.9   32.9 ps    316.2..481.8
+core_clk    FF      252.6 / 281.3    266.1   28.7 ps    202.6..289.5
+fab_clk     SS      126.1 / 129.8    127.9   3.6 ps     none
+fab_clk     FF      75.8 / 82.3      77.7    6.5 ps     none
+==========  ======  ===============  ======  =========  =============
+
+The Liberty views carry the same tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin, over every clock pin inside
+(SRAMs and clock gates included). Their rise values at a 20 ps clock
+transition are given below, in ps.
+
+==========  ======  ================  ================
+Clock       Corner  Baseline          ECO
+==========  ======  ================  ================
+core_clk    slow    288.8 .. 453.7    299.4 .. 464.4
+core_clk    fast    187.7 .. 274.7    194.5 .. 281.3
+fab_clk     slow    110.5 .. 118.7    112.9 .. 123.0
+fab_clk     fast    68.9 .. 77.5      70.6 .. 80.3
+==========  ======  ================  ================
+
+The port budgets of section 7 count from the mean arrival at the registers,
+taken midway between early and late, with the specification's driver on the
+clock pin. The views step writes it beside each Liberty view
+(``rdoq_slow_arrival.txt``, ``rdoq_fast_arrival.txt``), as listed below in
+ps.
+
+==========  ==============  ==============
+Clock       Baseline SS/FF  ECO SS/FF
+==========  ==============  ==============
+core_clk    395.1 / 248.3   406.5 / 255.1
+fab_clk     118.4 / 72.4    121.1 / 74.0
+==========  ==============  ==============
+
+The top must deliver each clock to the block's pin so early that the mean
+arrival above lines up with the clock of the top's registers on the same
+interface.
+
+
+6. Resets
+=========
+
+Each domain has its own asynchronous, active-low reset, ``core_rst_n`` and
+``fab_rst_n``, on the west edge. Either may be asserted alone or with the
+other, at any time, and each is synchronized inside. The sequence, what every
+port does while its domain is in reset, and the first access after each
+reset ends are given in ``doc/interface.rst``, section 8. Inside the block
+each raw reset is bounded to 1.25 ns from its pin to the catch flops and has
+no removal check, because its release is synchronized.
+
+
+7. Port timing
+==============
+
+7.1 Budgets
+-----------
+
+The specification's budgets are given below, as the outside delay that the
+top may use at each end of a port, relative to the mean register clock
+arrival of section 5.2. The scan ports keep half a core period in function.
+
+===========  ========  =============  ===============  ===============
+Interface    Clock     Period         Input min / max  Output min / max
+===========  ========  =============  ===============  ===============
+``coef_*``   core_clk  1.25 ns        0 / 560 ps       0 / 560 ps
+``lvl_*``    core_clk  1.25 ns        0 / 500 ps       0 / 500 ps
+``ahb_*``    fab_clk   2.5 ns         0 / 1,250 ps     0 / 1,250 ps
+``scan_*``   chain's   1.25 ns        0 / 625 ps       0 / 625 ps
+every port   both      10 ns (shift)  0 / 4,000 ps     0 / 4,000 ps
+===========  ========  =============  ===============  ===============
+
+Every port, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and carries
+5 fF. ``scan_en`` and ``scan_mode`` are held at 0 in function and have no
+arc. ``ahb_htrans[0]`` is not read and has no arc.
+
+7.2 Liberty arcs
+----------------
+
+The Liberty views ``rdoq_slow.lib`` (SS, 0.63 V, 100 C) and ``rdoq_fast.lib``
+(FF, 0.77 V, 0 C) give a ``setup_rising`` and a ``hold_rising`` arc on every input and a
+``rising_edge`` arc pair on every output, all related to the clock pin of the
+port's domain. Of the output pair, the group with an ``sdf_cond`` holds the
+early (least) clock-to-output and the other the late. The arcs count from
+the clock edge at the block's pin and hold the block's 5% derates, but no
+clock uncertainty. Each was written in a session of its own with only its
+corner loaded, from the functional constraints without ``set_driving_cell``.
+
+A budget maps to the arcs as follows, with period T, uncertainties u_setup
+and u_hold, mean arrival L at the same corner, and the budget's least and
+greatest outside delay B_min and B_max. The arcs are read at the transition
+that ``BUFx4_ASAP7_75t_R`` gives at the ports and at a 5 fF load.
+
+* Input setup: setup arc <= T - u_setup - B_max - L
+* Input hold: hold arc <= L + B_min - u_hold
+* Output, late: clock-to-output <= T - u_setup - B_max + L
+* Output, early: clock-to-output >= L - B_min + u_hold
+
+The least margins of both databases over both corners, from the view check
+of section 11 on the views in ``build/h4``, are given below in ps.
+
+===========  =========  =====================  ==================
+Interface    Direction  Setup or late output   Hold or early
+                        (baseline / ECO)       output (baseline /
+                                               ECO)
+===========  =========  =====================  ==================
+``coef_*``   input      +165.1 / +147.9        +46.7 / +48.0
+``coef_*``   output     +247.7 / +252.9        +93.3 / +96.9
+``lvl_*``    input      +192.6 / +193.0        +83.2 / +80.9
+``lvl_*``    output     +267.6 / +224.9        +44.8 / +46.2
+``ahb_*``    input      +503.6 / +497.7        +37.4 / +33.3
+``ahb_*``    output     +594.4 / +579.4        +103.6 / +105.6
+===========  =========  =====================  ==================
+
+
+8. Test
+=======
+
+Every flop is a scan flop except those of the synchronizers and the reset
+catch stages. The 16 chains are listed below (``doc/spec.rst``,
+section 11.1; R06 shift simulation).
+
+========  ====================  ======  ==============  =====
+Chains    Ports                 Clock   Flops a chain   Flops
+========  ====================  ======  ==============  =====
+0 to 14   ``scan_in[14:0]``,    core    389 or 390      5,843
+          ``scan_out[14:0]``
+15        ``scan_in[15]``,      fabric  170             170
+          ``scan_out[15]``
+========  ====================  ======  ==============  =====
+
+Shift runs at 100 MHz on both clock pins with ``scan_mode`` and ``scan_en``
+at 1. ``scan_mode`` also bypasses the reset synchronizers, so the raw resets
+reach the registers directly in test. ``scan_en`` at 1 holds the clock gates
+open. Both are 0 in function. The chains were flushed in simulation on the final netlist of R06,
+with no miss.
+
+
+9. Power and SRAMs
+==================
+
+9.1 Power and drop
+------------------
+
+The figures below come from the sign-off runs on the bench's sustained
+workload at the typical corner.
+
+=============================  ===========  ===========
+Figure                         Baseline     ECO
+=============================  ===========  ===========
+Power at the workload          123.4 mW     not recorded
+of it, SRAMs                   108.7 mW     not recorded
+Static drop, worst rail        1.29% (R06)  1.32% (R07)
+=============================  ===========  ===========
+
+The specification gives the block 2.5% of static drop on each rail. The
+block takes the figure above with its M9 straps held at the supply, and the
+drops of the levels add, so the top's own drop up to those straps must stay
+within what the chip's budget leaves after the block's share.
+
+9.2 SRAM views
+--------------
+
+The drop and the power assume each SRAM's power per instance as listed below
+(``signoff/rdoq.limits.toml``).
+
+==================  =====  =========
+Macro               Count  Power
+==================  =====  =========
+fakeram_256x128     2      6 mW
+fakeram_256x64      6      4 mW
+fakeram7_128x64     6      3 mW
+fakeram7_256x256    2      9 mW
+==================  =====  =========
+
+The SRAMs have a typical-only timing view, which every corner reads with a
+10% derate, and LVS takes them as black boxes, since the kit ships no SRAM
+layout. The block's timing through them and its LVS are therefore
+estimates, and the top must run LVS with the same black boxes.
+
+
+10. Baseline and ECO
+====================
+
+The two databases differ as listed below (R07).
+
+=================================  ========================  ========================
+Item                               Baseline (R06)            ECO (R07)
+=================================  ========================  ========================
+Banned cells of the kit update     3,122 buffers             none
+Other cells changed                none                      6 hold buffers added
+Cells legalized elsewhere          none                      1,466, up to 10.7 um
+Nets routed again                  none                      5,327
+Extraction                         kit as installed          update's capacitance
+Setup at SS, hold at FF            +53.9 ps, +14.4 ps        +47.0 ps, +7.5 ps
+Outline, pins, macros, abstract    as section 2              identical
+=================================  ========================  ========================
+
+The ECO's LEF is byte for byte the baseline's. Its netlist, GDS, SPEF and
+Liberty differ, so a top that takes the ECO must take all four together.
+
+
+11. Views
+=========
+
+11.1 Building
+-------------
+
+Each database's views are built by a make target, as listed below. Nothing
+under ``build/`` is committed.
+
+==========================  ============================  ==============================
+Target                      Database                      Views in
+==========================  ============================  ==============================
+``make handoff``            ``build/rdoq/final``          ``build/rdoq/handoff/``
+``make handoff-eco``        ``build/rdoq_eco``            ``build/rdoq_eco/handoff/``
+``make check-views``        baseline views                printed
+``make check-views-eco``    ECO views                     printed
+``make check-views-cases``  ``tests/cases/views``         printed
+``make signoff``            both, with the sign-off       ``build/signoff/``
+==========================  ============================  ==============================
+
+Each folder holds the views below.
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``rdoq.gds``               merged layout, SRAMs as black boxes
+``rdoq.lef``               abstract, pins and obstructions on M1 to M9
+``rdoq.v``                 netlist without supply pins, taps and fill left out
+``rdoq_pg.v``              netlist with supply pins and every cell, for LVS
+``rdoq_slow.lib``          timing model at SS
+``rdoq_fast.lib``          timing model at FF
+``rdoq_*_arrival.txt``     mean register clock arrival and port transition
+``rdoq_SS.spef``           parasitics, also ``rdoq_TT.spef`` and ``rdoq_FF.spef``
+``rdoq_func.sdc``          functional constraints as read on the layout
+``rdoq_shift.sdc``         scan shift constraints as read on the layout
+=========================  ====================================================
+
+The SPEF is extracted from the DEF with OpenROAD's extraction, the one the
+sign-off command uses, once, and copied to the three corners, as the sign-off
+does. On the ECO layout of R07 it equals the sign-off's own extraction
+(115.8 pF over 71,467 nets). The kit has one set of extraction rules, which holds one process
+corner, so SS, TT and FF differ only in the cells' Liberty and never in the
+parasitics. The baseline uses the kit's rules and the ECO the update's
+(``build/kit_update/rcx_patterns_update.rules``). The rules hold no via
+resistance, so each cut takes the kit's wire setting (17.2 ohm on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9). The SDC files hold
+each port budget against a named reference register whose arrival is nearest
+the mean at both corners, so they serve only this layout.
+
+11.2 Checks
+-----------
+
+``scripts/check_views.py`` compares each abstract with its DEF (outline, pin
+names, layers, shapes and use, and obstructions over every routed layer) and
+reads every Liberty arc against the budgets of section 7. A missing view, an
+unparsed line and every miss fail it. ``make check-views-cases`` runs it on a
+small layout in ``tests/cases/views``, which passes, and on copies with a
+moved pin, a setup arc over budget, a missing Liberty view and an unparsed
+Liberty line, each of which it must refuse.
+
+
+12. Known limitations
+=====================
+
+The known weaknesses of the views are listed below.
+
+* The Liberty views leave out timing exceptions with ``-through`` or ``-to``,
+  which may make an arc tighter than the block's own timing.
+* The port margins of section 7.2 take the mean clock arrival without
+  derate, while the sign-off times each budget from the late or early arrival
+  of its reference register, so they can differ from the sign-off's port
+  slack by a few percent of the insertion delay.
+* Timing through the SRAMs and LVS of the SRAMs are estimates (section 9.2).
+* The ECO keeps 7.5 ps of hold at FF inside the block (R07), a small margin
+  for a top whose flat timing differs from the block's own.
