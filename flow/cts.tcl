@@ -13,6 +13,9 @@ file mkdir $stage_dir
 read_db $block_dir/place/rdoq_place.odb
 read_sdc $::env(FUNC_SDC)
 
+# Room for the kit update at every legalization
+source [file join [file dirname [info script]] padding.tcl]
+
 set db [ord::get_db]
 
 # Clock wires are estimated on M5, not at the platform's 51 ohm/um. Nets
@@ -316,6 +319,28 @@ proc sources_for {iterm target} {
     lmap entry [lsort -real -index 1 $ranked] { lindex $entry 0 }
 }
 
+# Delay buffers in front of an SRAM clock pin go beside the pin. delay_to
+# puts them at the cell's origin, which on a macro lies up to 90 um from its
+# clock pin: that wire made both ring SRAMs' clocks about 100 ps late at FF,
+# with a slew of 260 ps, and hold repair then padded their inputs with about
+# 1,800 buffers.
+proc sram_delay_to {iterm target} {
+    set pin  [get_pins [sram_pin $iterm]]
+    set name [sram_name $iterm]
+    set added 0
+    set step  $::balance_step
+    for {set round 0} {$round < 8} {incr round} {
+        set before [arrival $pin]
+        if {$target - $before <= $step / 2} break
+        insert_buffer -buffer_cell $::delay_cell -load_pins $pin -location [pin_place $iterm] \
+            -buffer_name ${name}_delay -net_name ${name}_delayed
+        estimate_parasitics -placement
+        set step [expr {[arrival $pin] - $before}]
+        incr added
+    }
+    return $added
+}
+
 # SRAM clock buffer on a source net, or taken away again. After six tries
 # the last net is kept, and its lateness shows in the report.
 proc hang_sram {iterm net} {
@@ -345,7 +370,7 @@ proc place_sram_clock {iterm target} {
         set buffer [hang_sram $iterm $net]
         incr tries
         if {[arrival [get_pins [sram_pin $iterm]]] <= $target + $::balance_step / 2 || $tries == 6} {
-            set added [delay_to [sram_pin $iterm] $target [sram_name $iterm]]
+            set added [sram_delay_to $iterm $target]
             return [list [$net getName] $added]
         }
         unhang_sram $iterm $buffer

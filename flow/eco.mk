@@ -9,7 +9,11 @@ ECO_GDS       = $(ECO_DIR)/rdoq_eco.gds
 ECO_START_DEF = $(ECO_DIR)/start/rdoq_final.def
 ECO_SHARE     = 4
 
-.PHONY: eco eco-check
+.PHONY: eco eco-check eco-check-cases cell-causes
+
+# ============================================================================
+# ECO
+# ============================================================================
 
 eco: $(ECO_GDS) $(ECO_START_DEF)
 
@@ -39,3 +43,31 @@ $(ECO_START_DEF): $(FINAL_DB)
 eco-check: $(ECO_DEF) $(ECO_START_DEF)
 	python3 scripts/eco_check.py --start $(ECO_START_DEF) --eco $(ECO_DEF) \
 	    --banned $(BANNED_CELLS) --share $(ECO_SHARE)
+
+# The check must fail on every bad case
+ECO_CASES = tests/cases/eco_check
+
+eco-check-cases: $(BANNED_CELLS)
+	@$(call make_folder,$(ECO_DIR))
+	@for eco in $(ECO_CASES)/*_eco.def; do \
+	    python3 scripts/eco_check.py --start $(ECO_CASES)/start.def --eco $$eco \
+	        --banned $(BANNED_CELLS) --share $(ECO_SHARE) > $(ECO_DIR)/eco_case.log 2>&1; \
+	    status=$$?; \
+	    echo "$$eco: exit $$status, $$(grep -m1 FAIL $(ECO_DIR)/eco_case.log)"; \
+	    [ $$status -ne 0 ] || { echo "eco_check passed the bad case $$eco"; exit 1; }; \
+	done
+
+# ============================================================================
+# Added cells by cause
+# ============================================================================
+
+# $(call cell_causes,stage): the stage's DEF against the synthesized netlist
+define cell_causes
+	@python3 scripts/cell_causes.py --layout $(BLOCK_DIR)/$(1)/rdoq_$(1).def --synthesis $(SYNTH_NETLIST) \
+	    --platform $(PLATFORM_DIR) --report $(BLOCK_DIR)/$(1)/cell_causes.txt
+endef
+
+cell-causes: $(CTS_DB) $(ROUTE_DB) $(FINAL_DB)
+	$(call cell_causes,cts)
+	$(call cell_causes,route)
+	$(call cell_causes,final)

@@ -11,6 +11,9 @@ file mkdir $stage_dir
 read_db $block_dir/scan/rdoq_scan.odb
 read_sdc $::env(FUNC_SDC)
 
+# Room for the kit update at every legalization
+source [file join [file dirname [info script]] padding.tcl]
+
 # ============================================================================
 # Global placement
 # ============================================================================

@@ -14,6 +14,9 @@ read_db $block_dir/cts/rdoq_cts.odb
 set clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
+# Room for the kit update at every legalization
+source [file join [file dirname [info script]] padding.tcl]
+
 set_wire_rc -clock -layer M5
 
 # Signals on M2 to M7, never on M8 and M9, which carry the power mesh. The
@@ -58,8 +61,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
 
 # Timing repair moves cells, which stretched scan_en leaves up to 95 um
-# (0.406 ns at clock gate and flop enables), so the limits are repaired again
-repair_design -case_ports -slew_margin 10
+# (0.406 ns at clock gate and flop enables), so the limits are repaired again.
+# A net under case analysis carries no slew in timing, and setup repair had
+# left an INVx1 driving 20 scan enables at 0.361 ns in sign-off, so the
+# scan_en and scan_mode trees are repaired with their ports free.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
 check_placement -verbose

@@ -105,17 +105,23 @@ def compare(start, eco, banned, share):
                    and eco_logic[name][0] != start_logic[name][0]]
     moved       = [name for name in start_logic if name not in replaced and name in eco_logic
                    and eco_logic[name][1] != start_logic[name][1]]
+    shifted     = [name for name in replaced if name in eco_logic and eco_logic[name][1] != start_logic[name][1]]
     removed     = [name for name in start_logic if name not in eco_logic]
     added       = [name for name in eco_logic if name not in start_logic]
     changed     = set(resized) | set(moved) | set(removed) | set(added)
     budget      = int(share / 100.0 * len(start_logic))
     print(f"frozen logic instances    {len(start_logic):7d}")
     print(f"banned in the frozen      {len(replaced):7d}")
+    print(f"replaced and moved        {len(shifted):7d}")
     print(f"others resized            {len(resized):7d}")
     print(f"others moved              {len(moved):7d}")
     print(f"removed                   {len(removed):7d}")
     print(f"added                     {len(added):7d}")
     print(f"others changed            {len(changed):7d}   budget {budget} ({share:g}%)")
+    # The baseline leaves room for every replacement, and the sign-off's
+    # frozen table excepts none
+    if shifted:
+        misses.append(f"{len(shifted)} replaced instances moved, first {sorted(shifted)[0]}")
     if len(changed) > budget:
         misses.append(f"{len(changed)} other instances changed, budget {budget}")
 

@@ -28,15 +28,12 @@ name = "FF"
 rcx  = "$build/kit_update/rcx_patterns_update.rules"
 
 # Frozen layout
-# A replaced buffer one site wider than the banned one is legalized to the
-# nearest free sites when its neighbours leave no room. Every banned buffer
-# carries a repair's name (hold, rebuffer, load_slew), so those names may
-# move here; scripts/eco_check.py holds every other cell to the 4% budget.
+# The baseline leaves a free site beside every cell that the update bans
+# (flow/padding.tcl), so each wider replacement is swapped in place and no
+# cell moves. The ECO's own hold buffers are new cells, which logic allows.
 [frozen]
-start  = "$build/rdoq_eco/start/rdoq_final.def"
-keep   = ["pins", "outline", "placement"]
-except = ["hold*", "rebuffer*", "load_slew*"]
-reason = "banned buffers are replaced by wider cells, which legalization moves where no free site lies beside them"
+start = "$build/rdoq_eco/start/rdoq_final.def"
+keep  = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]
