@@ -21,7 +21,7 @@ SIGNOFF_DIR    = build/signoff
 # ============================================================================
 
 # The test command of the README and of CI
-test: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop early
+test: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop early check-views-cases eco-check-cases
 
 model-test:
 	python3 -m pytest -q model/
