@@ -78,6 +78,7 @@ module rdoq_ahb_slave (
     // Response: ready and resp give READY, WAIT, ERROR first and second cycle
     reg           ready_q;
     reg           resp_q;
+    reg           data_phase;
 
     reg  [2:0]    settle;
     reg  [2:0]    blank;
@@ -181,7 +182,7 @@ module rdoq_ahb_slave (
     wire          handshake_free;
     wire          taken;
     wire          zero_wait;
-    wire          reset_owed;
+    wire          data_phase_next;
 
     assign waiting        = ~ready_q & ~resp_q;
     assign abort          = waiting & ~core_up;
@@ -189,14 +190,21 @@ module rdoq_ahb_slave (
     assign taken          = address_phase & ready_q;
     assign zero_wait      = taken & ~refused & ~to_core;
 
-    // During the reset a data phase may be open: either one seen now, or one
-    // that holds HREADY low.  It is answered with ERROR after the reset.
-    assign reset_owed     = ~ahb_hready | (ahb_hsel & ahb_htrans[1]);
+    // Open data phase of this slave, as the bus sees it
+    // The flop has no reset, so that a data phase cut off by a fabric reset
+    // is still known at its end and answered with ERROR.  At power-up it holds
+    // garbage, and a bus that wires HREADY from ahb_hreadyout never updates it
+    // during the reset, so it clears while both resets are asserted.
+    assign data_phase_next = ahb_hready ? (ahb_hsel & ahb_htrans[1])
+                                        : (data_phase & ~(rst & ~core_up));
+
+    always @(posedge clk)
+        data_phase <= data_phase_next;
 
     always @(posedge clk) begin
         if (rst) begin
-            ready_q          <= ~reset_owed;
-            resp_q           <= reset_owed;
+            ready_q          <= ~data_phase_next;
+            resp_q           <= data_phase_next;
             request          <= 1'b0;
             read_transfer    <= 1'b0;
         end else begin
