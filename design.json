@@ -26,7 +26,8 @@
       "+test=backpressure",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_fab"
+      "+test=reset_fab",
+      "+test=reset_ahb"
     ]
   },
   "spec": "doc/spec.rst",

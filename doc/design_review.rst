@@ -6,11 +6,12 @@
 Dazaifu-RDOQ design review
 ==========================
 
-The architecture was reviewed before any design work, and again after its
-first fixes. Findings R1 to R15 come from the first review and R16 to R21 from
-the second. The table below gives each failing case, its severity, the fix now
-in the specification and the test or run that covers it. Bench runs are named
-by their folder in ``tests/cases/``.
+The architecture was reviewed before any design work, and again after its first
+fixes. Findings R1 to R15 come from the first review and R16 to R21 from the
+second. R22 comes from the closure review of the signed-off baseline. The table
+below gives each failing case, its severity, the fix now in the specification
+and the test or run that covers it. Bench runs are named by their folder in
+``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,19 @@ by their folder in ``tests/cases/``.
      - Each block's final choice is a word in the traceback ring, 1 + ceil(e/4)
        words a block.
      - long_short
+   * - R22
+     - A single-slave bus wires HREADY from ``ahb_hreadyout``, which is 0
+       during the fabric reset. After a fabric reset alone, or the power-up,
+       with HTRANS at IDLE throughout, the slave answers with a two-cycle
+       ERROR that no transfer asked for.
+     - Serious
+     - A flop without reset follows the slave's own data phase on every edge
+       with HREADY at 1 and holds otherwise, and only a data phase that it
+       shows open is answered with ERROR after the reset. It clears while the
+       fabric reset and CORE_UP = 0 overlap, since it holds no meaning at
+       power-up, so a data phase cut off by both resets ends with OKAY, a
+       listed limitation. The testbench judges every wait and ERROR against
+       the master's own data phase, and checks that the ports are 0 after the
+       second edge from each raw reset's fall.
+     - reset_ahb on a single-slave and a shared bus, from zero, all-ones and
+       random starts, reset_fab, reset_core

@@ -411,10 +411,26 @@ they cross. No port of one domain depends on the other clock.
 
 Each domain has its own reset. With ``scan_mode`` at 0, a reset asserts on the
 second edge of its clock after the raw reset falls and releases on the fourth
-edge after it rises, one edge later when the raw reset changes within the setup
-time of the catch flop.
-A pulse shorter than a clock period is still caught. Either reset may occur at
-any time, alone or with the other, and each then acts as described below.
+edge after it rises. A pulse shorter than a clock period is still caught.
+Either reset may occur at any time, alone or with the other, and each then acts
+as described below.
+
+The ports that the reset holds at 0 are listed below, with the edge of their
+clock after which they are 0, edge 1 being the first rising edge after the
+raw reset falls. A transfer sampled on that edge or an earlier one still takes
+place. Before the first such edge after power-up the outputs are undefined.
+
+================================  ==============  ============  ===========
+Ports                             Raw reset       Clock         0 after edge
+================================  ==============  ============  ===========
+``coef_ready``, ``lvl_valid``     ``core_rst_n``  ``core_clk``  2
+``ahb_hreadyout``, ``ahb_hresp``  ``fab_rst_n``   ``fab_clk``   2
+================================  ==============  ============  ===========
+
+A fall inside the setup window of the first synchronous flop before an edge
+may be seen one edge later, and the ports are then 0 after the third edge. A
+rise inside the recovery window of the catch flops likewise delays the release
+by one edge. With ``scan_mode`` at 1 the ports follow the raw reset at once.
 
 8.1 Core reset alone
 --------------------
@@ -469,16 +485,47 @@ and CTRL and STATUS are served with OKAY.
 ----------------------
 
 While the internal fabric reset is asserted, ``ahb_hreadyout`` and
-``ahb_hresp`` are 0 and no transfer completes. In every cycle of the reset the
-slave records whether an ERROR is owed, which is the case when ``ahb_hready``
-is 0, or ``ahb_hsel`` and ``ahb_htrans[1]`` are both 1. The record of the last
-reset cycle counts. It covers an address phase sampled during the reset and a
-data phase left open when the reset asserted, since the bus holds HREADY low
-for both. An owed ERROR takes the first two cycles after the reset, and the
-next address phase is sampled at the end of the second. It changes no
-register, and only a table or end-of-block write can still change its word
-(see below). A transfer that completes on the edge where the reset asserts is
-overtaken by the reset.
+``ahb_hresp`` are 0 and no transfer completes. The slave keeps one flop
+without reset that tells whether a data phase of its own is open. It follows
+the bus in every cycle, in reset or not. On an edge with ``ahb_hready`` at 1 it
+takes ``ahb_hsel`` and ``ahb_htrans[1]`` ANDed, and otherwise it holds. A data
+phase that is open when the reset ends is answered with ERROR in the first two
+cycles after the reset, and the next address phase is sampled at the end of
+the second. The ERROR changes no register, and only a table or end-of-block
+write can still change its word (see below).
+
+At power-up the flop holds no meaning, and on a bus that wires HREADY from
+``ahb_hreadyout`` it is not updated during the reset. It therefore clears on
+every edge with ``ahb_hready`` at 0 at which the fabric reset is asserted and
+CORE_UP is 0, which power-up ensures since both raw resets are low. The
+outcome for each transfer is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Transfer
+     - Outcome
+   * - Data phase ending on the edge where the reset asserts
+     - Completes as usual. Its register write is overtaken by the reset.
+   * - Address phase sampled on that edge, so that its data phase is in the
+       reset
+     - ERROR after the reset
+   * - Data phase waiting on the core when the reset asserts
+     - ERROR after the reset
+   * - Address phase sampled during the reset (a bus with other slaves drives
+       HREADY to 1 there)
+     - ERROR after the reset
+   * - Address phase held by HREADY at 0 during the reset (a single-slave
+       bus)
+     - Sampled in the first cycle after the reset, or after an owed ERROR, and
+       served as usual
+   * - None, the bus idle with or without ``ahb_hsel``
+     - No response, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first
+       cycle after the reset
+   * - Data phase open on an edge with ``ahb_hready`` at 0 while the fabric
+       reset and CORE_UP = 0 overlap
+     - OKAY after the reset (section 9)
 
 The register file returns to its reset values, LO_HOLD and the fabric copy of
 FALLBACK_COUNT included. CORE_UP, the tables, the end-of-block array and the
@@ -499,7 +546,9 @@ served with OKAY. If an ERROR is owed from the reset, it comes first.
 ---------------
 
 When both resets overlap, each domain acts as described above, and the order
-in which they end is free. CORE_UP depends only on the core reset.
+in which they end is free. CORE_UP depends only on the core reset. Power-up
+is such an overlap. A data phase of the slave that is open while both are
+asserted ends with OKAY (sections 8.2 and 9).
 
 
 9. Known limitations
@@ -507,11 +556,13 @@ in which they end is free. CORE_UP depends only on the core reset.
 
 The known weaknesses of the port behaviour are listed below.
 
-* On a bus that wires HREADY straight back from ``ahb_hreadyout``, as a single
-  slave bus can, HREADY is 0 during every fabric reset. Every fabric reset then
-  ends with the two-cycle ERROR response, even with no transfer pending. Such
-  a system ignores that response. A bus that drives HREADY to 1 while no data
-  phase of this slave is open does not see it.
+* A data phase of the slave that is open while the fabric reset is asserted
+  and CORE_UP is 0 ends with OKAY after the reset, although its transfer did
+  nothing. A write is then lost without an ERROR. The slave's record of an open
+  data phase has no reset and holds no meaning at power-up, and a single-slave
+  bus keeps HREADY at 0 through the reset, so the record is cleared while both
+  resets overlap (section 8.2). The register file is at its reset values after
+  such an overlap and is written again in any case.
 * A table or end-of-block write cut off by a fabric reset or by CORE_UP falling
   is answered with ERROR but may have changed its word. Software writes the
   word again.

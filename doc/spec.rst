@@ -839,12 +839,16 @@ never sees a reset edge between clock edges, and a pulse shorter than a clock
 period is still caught. ``scan_mode`` selects the raw reset instead.
 
 ``coef_ready`` and ``lvl_valid`` are ANDed with the inverted core reset, so no
-transfer is accepted while the logic behind the port is in reset. The fabric
-domain holds ``CORE_UP``, two flops cleared asynchronously by the raw
-``core_rst_n`` followed by two plain ``fab_clk`` flops. It falls on the second
-``fab_clk`` edge after ``core_rst_n`` falls and rises on the fourth edge after
-it rises, and ``scan_mode`` bypasses it like the reset synchronizers. While it
-is low, every AHB-Lite access that needs the core gets an ERROR response.
+transfer is accepted while the logic behind the port is in reset, and
+``ahb_hreadyout`` and ``ahb_hresp`` likewise with the fabric reset. Each is
+therefore 0 after the second edge of its clock from the fall of its raw reset,
+or after the third when the fall lands in the setup window of the first
+synchronous flop (``doc/interface.rst``, section 8). The fabric domain holds
+``CORE_UP``, two flops cleared asynchronously by the raw ``core_rst_n``
+followed by two plain ``fab_clk`` flops. It falls on the second ``fab_clk``
+edge after ``core_rst_n`` falls and rises on the fourth edge after it rises,
+and ``scan_mode`` bypasses it like the reset synchronizers. While it is low,
+every AHB-Lite access that needs the core gets an ERROR response.
 
 The domains cross only through two-flop synchronizers (``rdoq_sync``). The
 crossing signals are listed below. The data that goes with them (table words,
@@ -873,7 +877,10 @@ was set and the core is idle, the reset clears HOLD, the core sees it fall and
 copies the reset values, so blocks taken afterwards run with zero threshold,
 bit cost and shift until the configuration is written again. If blocks are
 still in flight, no copy is made. The tables and the end-of-block array keep
-their contents. The port behaviour of both resets is given in
+their contents. The AHB-Lite slave answers a data phase that the reset cut off
+with ERROR after it. It knows that phase from a flop without reset, which
+follows the bus and clears while both resets are asserted, because at
+power-up it holds no meaning. The port behaviour of both resets is given in
 ``doc/interface.rst``, section 8.
 
 

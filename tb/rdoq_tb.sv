@@ -47,11 +47,19 @@ module rdoq_tb;
     localparam READ_STATUS = 2;
 
     // Actions taken by the AHB master at fixed points of a sequence
-    localparam HOOK_NONE                 = 0;
-    localparam HOOK_RELEASE_CORE         = 1;
-    localparam HOOK_RELEASE_FAB          = 2;
-    localparam HOOK_CORE_RESET_ON_ACCEPT = 3;
-    localparam HOOK_CORE_PULSE_ON_ACCEPT = 4;
+    localparam HOOK_NONE                  = 0;
+    localparam HOOK_RELEASE_CORE          = 1;
+    localparam HOOK_RELEASE_FAB           = 2;
+    localparam HOOK_CORE_RESET_ON_ACCEPT  = 3;
+    localparam HOOK_CORE_PULSE_ON_ACCEPT  = 4;
+    localparam HOOK_FAB_RESET_ON_ACCEPT   = 5;
+    localparam HOOK_BOTH_RESETS_ON_ACCEPT = 6;
+
+    // Outputs of a domain are 0 after this edge of its clock from the fall
+    // of its raw reset.  Raw resets pulled low by a hook stay low for the
+    // pulse's fabric edges.
+    localparam RESET_ASSERT_EDGES = 2;
+    localparam RESET_PULSE_EDGES  = 6;
 
     // Vector file kinds
     localparam FILE_IN     = 0;
@@ -246,17 +254,31 @@ module rdoq_tb;
     // ------------------------------------------------------------------------
     // AHB interconnect
     // ------------------------------------------------------------------------
-    // HREADY follows the slave only in a data phase of this slave, as on a bus
-    // with other slaves; otherwise the bus is ready.
+    // With other slaves on the bus, HREADY follows this slave only after an
+    // address phase that selected it, and is 1 otherwise.  A single-slave bus
+    // wires HREADY straight from ahb_hreadyout.
     reg bus_data_phase;
+    bit bus_single;
 
-    initial bus_data_phase = 1'b0;
+    initial begin
+        bus_data_phase = 1'b0;
+        bus_single     = 1'b0;
+    end
 
     always @(posedge fab_clk)
         if (ahb_hready)
             bus_data_phase <= ahb_hsel;
 
-    assign ahb_hready = bus_data_phase ? ahb_hreadyout : 1'b1;
+    assign ahb_hready = (bus_single || bus_data_phase) ? ahb_hreadyout : 1'b1;
+
+    // Data phase of a transfer to this slave, as the master sees it
+    reg master_data_phase;
+
+    initial master_data_phase = 1'b0;
+
+    always @(posedge fab_clk)
+        if (ahb_hready)
+            master_data_phase <= ahb_hsel & ahb_htrans[1];
 
     // ------------------------------------------------------------------------
     // Vector storage
@@ -552,7 +574,7 @@ module rdoq_tb;
         field_differences = text;
     endfunction
 
-    // Set once the first reset has reached the core (protocol checks below)
+    // Set at the assertion bound of the first core reset (see below)
     bit         core_checks_on;
 
     always @(posedge core_clk) begin : sink
@@ -643,14 +665,51 @@ module rdoq_tb;
         fab_checks_on  = 1'b0;
     end
 
-    // Checks start once the first reset has reached both domains
+    // Reset assertion bound
+    // Edges of each clock are counted from the fall of its raw reset.  From
+    // the bound on the domain's outputs must be 0, and the checks of a domain
+    // start at its first bound, since a random start leaves them open before.
+    int core_fall_edges;
+    int fab_fall_edges;
+
+    initial begin
+        core_fall_edges = 0;
+        fab_fall_edges  = 0;
+    end
+
+    always @(negedge core_rst_n)
+        core_fall_edges = 0;
+
+    always @(negedge fab_rst_n)
+        fab_fall_edges = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n && core_fall_edges < RESET_ASSERT_EDGES) begin
+            core_fall_edges <= core_fall_edges + 1;
+            if (core_fall_edges + 1 == RESET_ASSERT_EDGES)
+                core_checks_on <= 1'b1;
+        end
+    end
+
+    always @(posedge fab_clk) begin
+        if (!fab_rst_n && fab_fall_edges < RESET_ASSERT_EDGES) begin
+            fab_fall_edges <= fab_fall_edges + 1;
+            if (fab_fall_edges + 1 == RESET_ASSERT_EDGES)
+                fab_checks_on <= 1'b1;
+        end
+    end
+
     always @(posedge core_clk)
-        if (core_cycle == 6)
-            core_checks_on <= 1'b1;
+        if (core_checks_on && !core_rst_n && core_fall_edges >= RESET_ASSERT_EDGES)
+            assert (coef_ready === 1'b0 && lvl_valid === 1'b0)
+                else protocol_error($sformatf("coef_ready %b, lvl_valid %b after core_clk edge %0d from the core_rst_n fall",
+                                              coef_ready, lvl_valid, RESET_ASSERT_EDGES));
 
     always @(posedge fab_clk)
-        if (fab_edges == 6)
-            fab_checks_on <= 1'b1;
+        if (fab_checks_on && !fab_rst_n && fab_fall_edges >= RESET_ASSERT_EDGES)
+            assert (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0)
+                else protocol_error($sformatf("ahb_hreadyout %b, ahb_hresp %b after fab_clk edge %0d from the fab_rst_n fall",
+                                              ahb_hreadyout, ahb_hresp, RESET_ASSERT_EDGES));
 
     always @(posedge core_clk) begin : core_protocol
         reg [132:0] beat;
@@ -709,14 +768,16 @@ module rdoq_tb;
         previous_hresp     = 1'b0;
     end
 
+    // Wait states and ERROR are judged against the master's data phase, so
+    // that a response with no transfer of the master behind it fails.
     always @(posedge fab_clk) begin : ahb_protocol
         if (fab_checks_on) begin
             assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
                 else protocol_error($sformatf("ahb_hreadyout %b or ahb_hresp %b unknown", ahb_hreadyout, ahb_hresp));
-            if (fab_in_reset)
-                assert (ahb_hreadyout === 1'b0)
-                    else protocol_error("ahb_hreadyout high while the fabric side is in reset");
-            if (bus_data_phase) begin
+            if (fab_in_reset) begin
+                assert (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0)
+                    else protocol_error("ahb_hreadyout or ahb_hresp high while the fabric side is in reset");
+            end else if (master_data_phase) begin
                 if (previous_hresp && !previous_hreadyout)
                     assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
                         else protocol_error("ERROR response not completed in its second cycle");
@@ -724,12 +785,13 @@ module rdoq_tb;
                     assert (previous_hresp && !previous_hreadyout)
                         else protocol_error("ERROR response without its first cycle");
             end else begin
-                assert (ahb_hresp !== 1'b1)
-                    else protocol_error("ahb_hresp high outside a data phase");
+                assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+                    else protocol_error($sformatf("ahb_hreadyout %b, ahb_hresp %b with no data phase of the master open",
+                                                  ahb_hreadyout, ahb_hresp));
             end
         end
-        previous_hreadyout <= (ahb_hreadyout === 1'b1) || !bus_data_phase;
-        previous_hresp     <= (ahb_hresp === 1'b1) && bus_data_phase;
+        previous_hreadyout <= (ahb_hreadyout === 1'b1) || !master_data_phase;
+        previous_hresp     <= (ahb_hresp === 1'b1) && master_data_phase;
     end
 
     // ------------------------------------------------------------------------
@@ -1055,6 +1117,27 @@ module rdoq_tb;
                                   transfer_trans[index], transfer_size[index], transfer_select[index]);
     endfunction
 
+    // Raw resets low now and high again after a few fabric edges, the fabric
+    // one first
+    task automatic pulse_resets(input bit core, input bit fabric);
+        if (core)
+            core_rst_n = 1'b0;
+        if (fabric)
+            fab_rst_n = 1'b0;
+        fork
+            begin
+                repeat (RESET_PULSE_EDGES) @(posedge fab_clk);
+                #(drive_delay);
+                if (fabric)
+                    fab_rst_n = 1'b1;
+                @(posedge core_clk);
+                #(drive_delay);
+                if (core)
+                    core_rst_n = 1'b1;
+            end
+        join_none
+    endtask
+
     // Outputs are sampled at the clock edge and inputs change a short delay
     // after it.  Verilator lets a design flop see a non-blocking assignment
     // that a timed process makes at the same edge, so none is made there.
@@ -1124,6 +1207,10 @@ module rdoq_tb;
                         end
                     join_none
                 end
+                if (hook == HOOK_FAB_RESET_ON_ACCEPT && address_index == 0)
+                    pulse_resets(1'b0, 1'b1);
+                if (hook == HOOK_BOTH_RESETS_ON_ACCEPT && address_index == 0)
+                    pulse_resets(1'b1, 1'b1);
                 ahb_hwdata    = transfer_write[address_index] ? transfer_wdata[address_index] : 32'd0;
                 data_index    = address_index;
                 address_index = address_index + 1;
@@ -1832,6 +1919,146 @@ module rdoq_tb;
         check_fallback(fallback[0] + fallback[1], bank_name[1]);
     endtask
 
+    // ------------------------------------------------------------------------
+    // AHB reset run
+    // ------------------------------------------------------------------------
+    // Master idle through a reset, with or without HSEL
+    task automatic idle_through_reset(input bit core, input bit fabric, input bit select);
+        @(posedge fab_clk);
+        #(drive_delay);
+        ahb_hsel   = select;
+        ahb_htrans = HTRANS_IDLE;
+        pulse_resets(core, fabric);
+        repeat (RESET_PULSE_EDGES + 8) @(posedge fab_clk);
+        #(drive_delay);
+        ahb_hsel = 1'b0;
+    endtask
+
+    task automatic fab_reset_cases();
+        int held;
+        string where;
+
+        held  = bus_single ? RESP_OKAY : RESP_ERROR;
+        where = bus_single ? "single-slave bus" : "shared bus";
+
+        // Bus idle through the reset
+        idle_through_reset(1'b0, 1'b1, 1'b0);
+        ahb_read_check(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        idle_through_reset(1'b0, 1'b1, 1'b1);
+        ahb_read_check(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+
+        // Address phase presented during the reset.  A single-slave bus holds
+        // it with HREADY low until the first cycle after the reset, which ends
+        // on the fifth edge after the release.  A shared bus takes it during
+        // the reset.
+        @(posedge fab_clk);
+        #(drive_delay);
+        fab_rst_n = 1'b0;
+        repeat (8) @(posedge fab_clk);
+        transfer_clear();
+        add_write(ADDR_CTRL, 32'd1, held);
+        add_read(ADDR_CTRL, RESP_OKAY, (held == RESP_OKAY) ? 32'd1 : 32'd0, 32'hFFFFFFFF);
+        add_status_read(0);
+        add_read(ADDR_THRESHOLD, RESP_ERROR, 32'd0, 32'd0);
+        ahb_execute(HOOK_RELEASE_FAB);
+        if (bus_single && transfer_edge[0] != 5)
+            flow_error($sformatf("reset_ahb, %s: address phase held through the reset taken on edge %0d after the release, not 5",
+                                 where, transfer_edge[0]));
+
+        // Transfers around the edge where the reset asserts.  The third is
+        // taken on that edge, so its data phase is in the reset.
+        transfer_clear();
+        add_write(ADDR_CTRL, 32'd1, RESP_OKAY);
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd1, 32'hFFFFFFFF);
+        add_write(ADDR_CTRL, 32'd0, RESP_ERROR);
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        add_status_read(0);
+        ahb_execute(HOOK_FAB_RESET_ON_ACCEPT);
+
+        // Table read waiting on the core when the reset asserts
+        hold_and_wait_idle({"reset_ahb, fabric reset, ", where});
+        transfer_clear();
+        add_read(ADDR_BASE + 16'd16, RESP_ERROR, 32'd0, 32'd0);
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        ahb_execute(HOOK_FAB_RESET_ON_ACCEPT);
+        repeat (8) @(posedge fab_clk);
+    endtask
+
+    task automatic core_reset_cases();
+        string where;
+
+        where = bus_single ? "single-slave bus" : "shared bus";
+
+        // Bus idle through the reset
+        idle_through_reset(1'b1, 1'b0, 1'b0);
+        idle_through_reset(1'b1, 1'b0, 1'b1);
+        transfer_clear();
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        add_status_read(2);
+        ahb_execute(HOOK_NONE);
+
+        // A table read taken in the cycle before the reset is aborted, and the
+        // CTRL read held behind it is served
+        hold_and_wait_idle({"reset_ahb, core reset, ", where});
+        transfer_clear();
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd1, 32'hFFFFFFFF);
+        add_read(ADDR_BASE + 16'd24, RESP_ERROR, 32'd0, 32'd0);
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd1, 32'hFFFFFFFF);
+        ahb_execute(HOOK_CORE_RESET_ON_ACCEPT);
+        repeat (10) @(posedge fab_clk);
+
+        // Access in the first cycle after the reset ends
+        transfer_clear();
+        add_read(ADDR_FALLBACK, RESP_ERROR, 32'd0, 32'd0);
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd1, 32'hFFFFFFFF);
+        for (int i = 0; i < 6; i++)
+            add_status_read(2);
+        ahb_execute(HOOK_RELEASE_CORE);
+        poll_idle({"reset_ahb, core reset, ", where});
+        ahb_write(ADDR_CTRL, 32'd0, RESP_OKAY);
+    endtask
+
+    // Both resets over an open data phase: the data phase ends with OKAY, a
+    // listed limitation of the specification
+    task automatic both_resets_case();
+        hold_and_wait_idle("reset_ahb, both resets");
+        transfer_clear();
+        add_read(ADDR_BASE + 16'd32, RESP_OKAY, 32'd0, 32'd0);
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        add_status_read(2);
+        ahb_execute(HOOK_BOTH_RESETS_ON_ACCEPT);
+        repeat (8) @(posedge fab_clk);
+    endtask
+
+    task automatic run_reset_ahb();
+        // Power-up on a single-slave bus, HTRANS IDLE throughout
+        bus_single = 1'b1;
+        reset_both();
+        transfer_clear();
+        add_read(ADDR_CTRL, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        add_status_read(0);
+        ahb_execute(HOOK_NONE);
+
+        fab_reset_cases();
+        core_reset_cases();
+        both_resets_case();
+
+        // The same on a shared bus
+        repeat (4) @(posedge fab_clk);
+        bus_single = 1'b0;
+        fab_reset_cases();
+        core_reset_cases();
+        both_resets_case();
+
+        // Load and run the segment on the single-slave bus
+        repeat (4) @(posedge fab_clk);
+        bus_single = 1'b1;
+        configure(0);
+        stream_start(0, 1, SINK_RANDOM);
+        stream_wait(stream_limit(0, 1), bank_name[0]);
+        check_fallback(fallback[0], bank_name[0]);
+    endtask
+
     function automatic bit segments_share_setup();
         segments_share_setup = 1'b1;
         for (int i = 0; i < TABLE_LINES; i++)
@@ -1849,8 +2076,8 @@ module rdoq_tb;
         int total_work;
         real period;
 
-        core_rst_n = 1'b0;
-        fab_rst_n  = 1'b0;
+        core_rst_n = 1'b1;
+        fab_rst_n  = 1'b1;
         scan_en    = 1'b0;
         scan_mode  = 1'b0;
         scan_in    = 16'd0;
@@ -1860,6 +2087,14 @@ module rdoq_tb;
         if (!$value$plusargs("period_ns=%f", period))
             period = 1.25;
         drive_delay = 0.2 * period;
+
+        // Power-up
+        // The raw resets fall before the first clock edge.  Held low from time
+        // 0 they would give the catch flops no falling edge, and the simulator
+        // would clear them only at the first clock edge.
+        #(drive_delay);
+        core_rst_n = 1'b0;
+        fab_rst_n  = 1'b0;
 
         // Vectors
         segment_count = 0;
@@ -1912,6 +2147,9 @@ module rdoq_tb;
                     flow_error("reset_fab needs the segments s0 and s1");
                 else
                     run_reset_fab();
+            end
+            "reset_ahb": begin
+                run_reset_ahb();
             end
             default: begin
                 flow_error($sformatf("unknown run %s", test_name));

@@ -4,10 +4,24 @@
 # ----------------------------------------------------------------------------
 set -u
 
+# Usage: [RTL_PATCH=FILE] run_bench.sh [BUILD [START ...]]
+# A start is zeros (the default), ones or seedN, the state that registers,
+# memories and the testbench's own variables hold at time 0.  RTL_PATCH
+# names a patch of rtl/ (a fault of tests/cases/faults/) that the build
+# applies to a copy of the RTL.
 build=${1:-/var/cache/rdoq-tb}
+shift $(( $# > 0 ? 1 : 0 ))
+starts=${*:-zeros}
 root=$(cd "$(dirname "$0")/.." && pwd)
 period_ns=1.25
-runs="workload latency long_short zero_branch edges thresholds classes backpressure ahb reset_core reset_fab"
+runs="workload latency long_short zero_branch edges thresholds classes backpressure ahb reset_core reset_fab reset_ahb"
+
+for start in $starts; do
+    case $start in
+        zeros|ones|seed[0-9]*) ;;
+        *) echo "unknown start $start"; exit 1 ;;
+    esac
+done
 
 mkdir -p "$build"
 
@@ -45,34 +59,61 @@ module AO22x2_ASAP7_75t_L (
 endmodule
 CELLS
 
-# Build
+# Patched RTL
+# Its folder is searched ahead of rtl/, so its modules take the place of those
+# of the same name.
 cd "$root" || exit 1
+patched=()
+if [ -n "${RTL_PATCH:-}" ]; then
+    rm -rf "$build/patched"
+    mkdir -p "$build/patched"
+    cp -a rtl "$build/patched/"
+    if ! patch -s -d "$build/patched" -p1 < "$RTL_PATCH"; then
+        echo "patch $RTL_PATCH does not apply"
+        exit 1
+    fi
+    patched=(-y "$build/patched/rtl")
+fi
+
+# Build
 if ! verilator --binary --timing -j 4 --top-module rdoq_tb --timescale 1ns/1ps \
-        -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o rdoq_tb \
-        -f tb/rdoq_tb.f "$build/kit_cells.v" > "$build/build.log" 2>&1; then
+        --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o rdoq_tb \
+        "${patched[@]}" -f tb/rdoq_tb.f "$build/kit_cells.v" > "$build/build.log" 2>&1; then
     grep -m 5 '%Error' "$build/build.log"
     echo "build failed, see $build/build.log"
     exit 1
 fi
 
 # Runs
+# Logs of the zeros start are RUN.log, those of other starts RUN.START.log.
 failed=0
-for run in $runs; do
-    log="$build/$run.log"
-    start=$(date +%s%N)
-    "$build/obj/rdoq_tb" +test="$run" +period_ns="$period_ns" > "$log" 2>&1
-    status=$?
-    milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
-    last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
-    printf '%-14s %6d ms  %s\n' "$run" "$milliseconds" "$last"
-    if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
-        failed=1
-    fi
+for start in $starts; do
+    case $start in
+        zeros) state=""; suffix="" ;;
+        ones)  state="+verilator+rand+reset+1"; suffix=".ones" ;;
+        *)     state="+verilator+rand+reset+2 +verilator+seed+${start#seed}"; suffix=".$start" ;;
+    esac
+    for run in $runs; do
+        log="$build/$run$suffix.log"
+        begin=$(date +%s%N)
+        # shellcheck disable=SC2086
+        "$build/obj/rdoq_tb" +test="$run" $state +period_ns="$period_ns" > "$log" 2>&1
+        status=$?
+        milliseconds=$(( ($(date +%s%N) - begin) / 1000000 ))
+        last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+        printf '%-14s %-8s %6d ms  %s\n' "$run" "$start" "$milliseconds" "$last"
+        if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+            failed=1
+        fi
+    done
 done
 
-# Figures
+# Figures of the first start
+first=${starts%% *}
+suffix=""
+[ "$first" = zeros ] || suffix=".$first"
 for run in $runs; do
-    grep '^FIGURE' "$build/$run.log" | sed "s/^/$(printf '%-14s ' "$run")/"
+    grep '^FIGURE' "$build/$run$suffix.log" | sed "s/^/$(printf '%-14s ' "$run")/"
 done
 
 exit $failed

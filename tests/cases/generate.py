@@ -582,6 +582,7 @@ RUNS = {
     "ahb":          (109, run_mix(500)),
     "reset_core":   (110, run_reset),
     "reset_fab":    (111, run_reset),
+    "reset_ahb":    (112, run_mix(300)),
 }
 
 
