@@ -701,15 +701,17 @@ fakeram7_256x256   33.25 x 84.0      2      5,586
 Total                                16     14,775
 =================  ================  =====  ==============
 
-The floorplan script sizes the core from the synthesized netlist. The figures
-below are those of the signed-off layout at ``SURVIVORS`` = 6
-(``runs/r06_final.rst``), whose netlist held about 7,040 um2 of cells. At a
-starting utilization of 48%, counting cells and macros, the core needs
+The outline was sized from the synthesized netlist at RTL freeze and is held
+fixed since, so that the pins agreed with the neighbours stay where they are.
+The frozen netlist (``runs/r06_final.rst``) held about 7,040 um2 of cells. At a
+starting utilization of 48%, counting cells and macros, the core needed
 (7,040 + 14,775) / 0.48, about 45,450 um2. A 4:1 strip on the row and site
 grid gives a core of 426.222 x 106.650 um, and a margin of 1.08 um gives a
-die of 428.382 x 108.810 um. Every macro stands flush with the
-north edge of the core. The 84 um macros leave about 23 um of rows below them,
-and a table column (42 + 5.4 + 21.6 = 69.0 um) leaves about 38 um.
+die of 428.382 x 108.810 um (46,613 um2, the specification's limit on the die
+area). The floorplan script takes these figures as fixed inputs and reports
+the utilization that the current netlist gives. Every macro stands flush with
+the north edge of the core. The 84 um macros leave about 23 um of rows below
+them, and a table column (42 + 5.4 + 21.6 = 69.0 um) leaves about 38 um.
 
 9.2 Regions
 -----------
@@ -755,7 +757,9 @@ they would get no tap cell, and tap cells stand every 25 um.
 ----------------------------------
 
 Signal pins are on M5 and M7 on the north and south edges and on M4 and M6 on
-the west edge, which carries AHB-Lite, clocks, resets and scan. Signals route
+the west edge, which carries AHB-Lite, clocks, resets and scan. Each pin's
+edge, layer, offset and size stand in the pin table ``flow/pin_order.csv``,
+which the floorplan reads and which is given in doc/integration.rst. Signals route
 on M2 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7 straps, an M5
 grid over every macro, and a dense M8 and M9 mesh whose M9 straps are the
 supply pins. Static IR drop is held to 2.5% per rail, with macro power of 6 mW
