@@ -384,7 +384,8 @@ the row says so.
    * - Fabric register file
      - AHB-Lite access and fabric reset
      - ``ahb_hreadyout`` is low during the reset, and a transfer left open by
-       it is answered with ERROR after it (section 8.2).
+       it is answered with ERROR after it (section 8.2), unless CORE_UP is 0
+       while the reset is asserted (section 8.3).
    * - Request and acknowledge
      - Table access and fabric reset or CORE_UP falling
      - The transfer ends with ERROR and its request is withdrawn. A write that
