@@ -7,7 +7,9 @@
 reStructuredText table: start, end, slack, data delay, SRAM delay and clock
 skew in ps. The report folds each net's delay into the line of the cell it
 drives, so cells and wires are given together. Skew is the launch clock's
-latency less the capture clock's."""
+latency less the capture clock's, both derated, net of the reconvergence
+pessimism that the report gives back: positive skew costs setup, negative
+skew costs hold."""
 
 import argparse
 import re
@@ -53,7 +55,7 @@ def parse_line(line):
 def parse_path(lines):
     path = {"start": None, "end": None, "group": None, "slack": None,
             "launch": None, "capture": None, "cell": 0.0, "wire": 0.0,
-            "sram": 0.0, "port": 0.0, "check": 0.0}
+            "sram": 0.0, "port": 0.0, "check": 0.0, "pessimism": 0.0}
     section = "launch"
     edge_time = 0.0
     for line in lines:
@@ -87,9 +89,11 @@ def parse_path(lines):
         if text.startswith("library") or text in ("clock uncertainty", "output external delay"):
             path["check"] += abs(numbers[-2])
             continue
+        if text == "clock reconvergence pessimism":
+            path["pessimism"] = abs(numbers[-2])
+            continue
         if text in ("clock source latency", "clock network delay (propagated)",
-                    "clock network delay (ideal)", "clock reconvergence pessimism",
-                    "max_delay", "min_delay"):
+                    "clock network delay (ideal)", "max_delay", "min_delay"):
             continue
         if text == "input external delay":
             section = "data"
@@ -101,12 +105,12 @@ def parse_path(lines):
         delay, time = numbers[-2], numbers[-1]
         pin = text.split(" ")[0]
         if section == "launch":
-            if pin.endswith("/CLK"):
+            if pin.endswith(("/CLK", "/clk")):
                 path["launch"] = time - edge_time
                 section = "data"
             continue
         if section == "capture":
-            if pin.endswith("/CLK"):
+            if pin.endswith(("/CLK", "/clk")):
                 path["capture"] = time - edge_time
             continue
         if text.endswith("(in)") or text.endswith("(out)"):
@@ -128,7 +132,9 @@ def dominant(path, side):
     hold a later capture clock against the check's own time."""
     skew = None
     if path["launch"] is not None and path["capture"] is not None:
-        skew = path["launch"] - path["capture"]
+        # the pessimism given back counts against the skew it came from
+        given_back = path["pessimism"] if side == "setup" else -path["pessimism"]
+        skew = path["launch"] - path["capture"] - given_back
     if side == "setup":
         parts = {"cells and wires": path["cell"] + path["wire"] + path["port"],
                  "SRAM": path["sram"], "clock skew": skew or 0.0}
