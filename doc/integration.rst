@@ -11,9 +11,9 @@ Dazaifu-RDOQ chip integration
 
 Dazaifu-RDOQ (``rdoq``) is delivered as one hardened ASAP7 block with 16 SRAM
 macros inside, one supply pair and two asynchronous clocks. Two databases are
-handed off. The baseline is the signed-off layout of run R06
-(``runs/r06_final.rst``). The ECO is the late kit update's ECO on that frozen
-layout, run R07 (``runs/r07_eco.rst``), extracted with the update's
+handed off. The baseline is the signed-off layout of run R09
+(``runs/r09_closure.rst``). The ECO is the late kit update's ECO on that frozen
+layout, run R10 (``runs/r10_eco.rst``), extracted with the update's
 capacitance. Both have the same outline, pins and abstract (section 10).
 Every figure below names the run it comes from. The ports, their protocols
 and the registers are given in ``doc/interface.rst``, and the function in
@@ -23,7 +23,7 @@ and the registers are given in ``doc/interface.rst``, and the function in
 2. Outline and abutment
 =======================
 
-The outline is given below (R06, unchanged by the ECO).
+The outline is given below (R09, unchanged by the ECO).
 
 =====================  ======================================================
 Item                   Value
@@ -97,41 +97,42 @@ Clock       Pin     Func period   Shift period  Setup / hold       Registers
                                                 uncertainty, func
 ==========  ======  ============  ============  =================  ===========
 core_clk    M4      1.250 ns      10 ns         38 / 8 ps          5,851
-fab_clk     M4      2.500 ns      10 ns         75 / 8 ps          182
+fab_clk     M4      2.500 ns      10 ns         75 / 8 ps          183
 ==========  ======  ============  ============  =================  ===========
 
-In shift both clocks take 75 / 8 ps. Both clock pins are on the west edge,
-and each clock has its own tree inside the block.
+In shift both clocks take 75 / 8 ps. The register counts are those of the
+clock report on R09. Both clock pins are on the west edge, and each clock has
+its own tree inside the block.
 
 5.2 Insertion delay
 -------------------
 
 The block's clock arrival at its registers is given below, measured by the
-clock report on the final layout (R06, ``clock_slow.txt`` and
+clock report on the final layout (R09, ``clock_slow.txt`` and
 ``clock_fast.txt``), late arrival with the 5% derate. The SRAM clock pins
 are not registers of the tree and are listed apart.
 
 ==========  ======  ===============  ======  =========  =============
 Clock       Corner  Least / most     Mean    Skew       SRAM clock
 ==========  ======  ===============  ======  =========  =============
-core_clk    SS      405.3 / 438.2    424.9   32.9 ps    316.2..481.8
-core_clk    FF      252.6 / 281.3    266.1   28.7 ps    202.6..289.5
-fab_clk     SS      126.1 / 129.8    127.9   3.6 ps     none
-fab_clk     FF      75.8 / 82.3      77.7    6.5 ps     none
+core_clk    SS      412.1 / 454.7    427.9   42.7 ps    366.2..471.8
+core_clk    FF      254.2 / 278.5    268.1   24.4 ps    224.0..284.5
+fab_clk     SS      135.3 / 139.9    138.6   4.6 ps     none
+fab_clk     FF      76.8 / 81.3      80.1    4.5 ps     none
 ==========  ======  ===============  ======  =========  =============
 
 The Liberty views carry the same tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, over every clock pin inside
 (SRAMs and clock gates included). Their rise values at a 20 ps clock
-transition are given below, in ps.
+transition are given below, in ps, from the views of R09 and R10.
 
 ==========  ======  ================  ================
 Clock       Corner  Baseline          ECO
 ==========  ======  ================  ================
-core_clk    slow    288.8 .. 453.7    299.4 .. 464.4
-core_clk    fast    187.7 .. 274.7    194.5 .. 281.3
-fab_clk     slow    110.5 .. 118.7    112.9 .. 123.0
-fab_clk     fast    68.9 .. 77.5      70.6 .. 80.3
+core_clk    slow    339.4 .. 446.9    350.0 .. 456.8
+core_clk    fast    213.8 .. 274.3    220.4 .. 281.1
+fab_clk     slow    103.1 .. 111.4    105.0 .. 113.6
+fab_clk     fast    63.8 .. 70.5      64.9 .. 71.7
 ==========  ======  ================  ================
 
 The port budgets of section 7 count from the mean arrival at the registers,
@@ -143,8 +144,8 @@ ps.
 ==========  ==============  ==============
 Clock       Baseline SS/FF  ECO SS/FF
 ==========  ==============  ==============
-core_clk    395.1 / 248.3   406.5 / 255.1
-fab_clk     118.4 / 72.4    121.1 / 74.0
+core_clk    400.9 / 254.6   411.2 / 261.4
+fab_clk     128.7 / 74.9    132.0 / 76.6
 ==========  ==============  ==============
 
 The top must deliver each clock to the block's pin so early that the mean
@@ -211,19 +212,19 @@ that ``BUFx4_ASAP7_75t_R`` gives at the ports and at a 5 fF load.
 * Output, early: clock-to-output >= L - B_min + u_hold
 
 The least margins of both databases over both corners, from the view check
-of section 11 on the views in ``build/h4``, are given below in ps.
+of section 11 on the views of R09 and R10, are given below in ps.
 
 ===========  =========  =====================  ==================
 Interface    Direction  Setup or late output   Hold or early
                         (baseline / ECO)       output (baseline /
                                                ECO)
 ===========  =========  =====================  ==================
-``coef_*``   input      +165.1 / +147.9        +46.7 / +48.0
-``coef_*``   output     +247.7 / +252.9        +93.3 / +96.9
-``lvl_*``    input      +192.6 / +193.0        +83.2 / +80.9
-``lvl_*``    output     +267.6 / +224.9        +44.8 / +46.2
-``ahb_*``    input      +503.6 / +497.7        +37.4 / +33.3
-``ahb_*``    output     +594.4 / +579.4        +103.6 / +105.6
+``coef_*``   input      +204.3 / +191.9        +57.1 / +57.8
+``coef_*``   output     +270.9 / +251.4        +97.3 / +100.9
+``lvl_*``    input      +211.1 / +225.0        +76.5 / +73.2
+``lvl_*``    output     +212.8 / +186.2        +48.5 / +59.0
+``ahb_*``    input      +421.1 / +397.7        +43.7 / +40.3
+``ahb_*``    output     +628.7 / +628.5        +99.7 / +100.1
 ===========  =========  =====================  ==================
 
 
@@ -232,22 +233,22 @@ Interface    Direction  Setup or late output   Hold or early
 
 Every flop is a scan flop except those of the synchronizers and the reset
 catch stages. The 16 chains are listed below (``doc/spec.rst``,
-section 11.1; R06 shift simulation).
+section 11.1, and the shift simulation of R09).
 
 ========  ====================  ======  ==============  =====
 Chains    Ports                 Clock   Flops a chain   Flops
 ========  ====================  ======  ==============  =====
 0 to 14   ``scan_in[14:0]``,    core    389 or 390      5,843
           ``scan_out[14:0]``
-15        ``scan_in[15]``,      fabric  170             170
+15        ``scan_in[15]``,      fabric  171             171
           ``scan_out[15]``
 ========  ====================  ======  ==============  =====
 
 Shift runs at 100 MHz on both clock pins with ``scan_mode`` and ``scan_en``
 at 1. ``scan_mode`` also bypasses the reset synchronizers, so the raw resets
 reach the registers directly in test. ``scan_en`` at 1 holds the clock gates
-open. Both are 0 in function. The chains were flushed in simulation on the final netlist of R06,
-with no miss.
+open. Both are 0 in function. The chains were flushed in simulation on the
+final netlist of R09, with no miss.
 
 
 9. Power and SRAMs
@@ -256,15 +257,15 @@ with no miss.
 9.1 Power and drop
 ------------------
 
-The figures below come from the sign-off runs on the bench's sustained
-workload at the typical corner.
+The figures below come from the sign-off runs R09 and R10 on the bench's
+sustained workload at the typical corner. The worst rail is ``VSS`` in both.
 
 =============================  ===========  ===========
 Figure                         Baseline     ECO
 =============================  ===========  ===========
-Power at the workload          123.4 mW     not recorded
-of it, SRAMs                   108.7 mW     not recorded
-Static drop, worst rail        1.29% (R06)  1.32% (R07)
+Power at the workload          123.2 mW     123.6 mW
+of it, SRAMs                   108.7 mW     108.7 mW
+Static drop, worst rail        1.20%        1.20%
 =============================  ===========  ===========
 
 The specification gives the block 2.5% of static drop on each rail. The
@@ -296,22 +297,28 @@ estimates, and the top must run LVS with the same black boxes.
 10. Baseline and ECO
 ====================
 
-The two databases differ as listed below (R07).
+The two databases differ as listed below, from the ECO's counts and the
+sign-off of each run. The baseline was padded beside every banned cell, so
+the ECO replaces each one in place.
 
 =================================  ========================  ========================
-Item                               Baseline (R06)            ECO (R07)
+Item                               Baseline (R09)            ECO (R10)
 =================================  ========================  ========================
-Banned cells of the kit update     3,122 buffers             none
-Other cells changed                none                      6 hold buffers added
-Cells legalized elsewhere          none                      1,466, up to 10.7 um
-Nets routed again                  none                      5,327
+Banned cells of the kit update     2,540 buffers             none, 2,540 resized
+Other cells changed                none                      115 hold buffers added
+Cells moved                        none                      none
+Nets routed again                  none                      4,869
 Extraction                         kit as installed          update's capacitance
-Setup at SS, hold at FF            +53.9 ps, +14.4 ps        +47.0 ps, +7.5 ps
+Setup at SS, hold at FF            +54.7 ps, +5.9 ps         +47.6 ps, +13.0 ps
 Outline, pins, macros, abstract    as section 2              identical
 =================================  ========================  ========================
 
-The ECO's LEF is byte for byte the baseline's. Its netlist, GDS, SPEF and
-Liberty differ, so a top that takes the ECO must take all four together.
+The ECO's budget is 2,610 changed cells, 4% of the baseline's 65,255. The
+ECO counts 4,869 nets routed again and the sign-off's frozen check 4,699.
+That check found no change of logic, placement, clock tree, pins, pin order
+or outline, with no exception. The ECO's LEF is byte for byte the
+baseline's. Its netlist, GDS, SPEF and Liberty differ, so a top that takes
+the ECO must take all four together.
 
 
 11. Views
@@ -353,10 +360,10 @@ File                       Content
 
 The SPEF is extracted from the DEF with OpenROAD's extraction, the one the
 sign-off command uses, once, and copied to the three corners, as the sign-off
-does. On the ECO layout of R07 it equals the sign-off's own extraction
-(115.8 pF over 71,467 nets). The kit has one set of extraction rules, which holds one process
-corner, so SS, TT and FF differ only in the cells' Liberty and never in the
-parasitics. The baseline uses the kit's rules and the ECO the update's
+does. It equals the sign-off's own extraction on both layouts (105.3 pF
+over 68,800 nets in R09, 116.6 pF over 68,915 nets in R10). The kit has one
+set of extraction rules, which holds one process corner, so SS, TT and FF
+differ only in the cells' Liberty and never in the parasitics. The baseline uses the kit's rules and the ECO the update's
 (``build/kit_update/rcx_patterns_update.rules``). The rules hold no via
 resistance, so each cut takes the kit's wire setting (17.2 ohm on V1 to V3,
 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9). The SDC files hold
@@ -387,5 +394,6 @@ The known weaknesses of the views are listed below.
   of its reference register, so they can differ from the sign-off's port
   slack by a few percent of the insertion delay.
 * Timing through the SRAMs and LVS of the SRAMs are estimates (section 9.2).
-* The ECO keeps 7.5 ps of hold at FF inside the block (R07), a small margin
-  for a top whose flat timing differs from the block's own.
+* The baseline keeps +5.9 ps of hold at FF inside the block (R09, from
+  ``scan_in[15]`` into the fabric chain) and the ECO +13.0 ps (R10), small
+  margins for a top whose flat timing differs from the block's own.

@@ -42,16 +42,18 @@ Latency, 32x32 block        2,082 core cycles measured, limit 2,100 (section 7)
 Coefficient input           128-bit valid/ready, four positions a beat
 Level output                64-bit valid/ready, four levels a beat
 Control                     AHB-Lite slave, 32-bit words
-Size                        about 55,000 cells after synthesis, core
-                            427.2 x 106.9 um
+Size                        54,475 cells after synthesis (R09), core
+                            426.222 x 106.650 um
 ==========================  ===================================================
 
 The requirements planned eight survivors and 20 macros. Synthesis at 6, 7, 8
 and 10 survivors gave 53,512, 65,252, 74,974 and 104,326 cells, and
 ``SURVIVORS`` = 6 was chosen as the count nearest the planned 50,000 instances
 (``runs/r02_survivors.rst``). The Vt plan of section 10 later raised the count
-at 6 to 55,153 cells. Throughput does not depend on the survivor count. Ports,
-beat formats and registers are specified in ``doc/interface.rst``.
+at 6 to 55,153 cells, and the RTL as signed off in R09
+(``runs/r09_closure.rst``) synthesizes to 54,475 cells with 6,034 registers.
+Throughput does not depend on the survivor count. Ports, beat formats and
+registers are specified in ``doc/interface.rst``.
 
 
 2. Operation
@@ -722,7 +724,7 @@ apart, as do the two macros of a table column. A pair of macros whose pins face
 each other has a 21.6 um channel of logic between them. The survivor band takes
 the width that is left, which is the core width less the AHB-Lite band (21.6),
 the coefficient pair with its channel (55.0), the two table halves (77.2 each),
-the traceback pair with its channel (88.1) and two gaps of 5.4 um, or 97.4 um.
+the traceback pair with its channel (88.1) and two gaps of 5.4 um, or 96.4 um.
 The regions are listed below, x from the west edge of the core.
 
 =============  ================================================================
@@ -731,14 +733,14 @@ x (um)         Contents
 0.0..21.6      AHB-Lite slave, register file, synchronizers, reset logic
 21.6..76.6     coefficient buffer macros (MY, R0), pins facing the input
                channel, ``coef_`` pins on the north edge above them
-82.0..137.1    table columns of slots 0 and 1 (MY, R0), each a 256x64 over a
+82.0..137.0    table columns of slots 0 and 1 (MY, R0), each a 256x64 over a
                128x64 macro, pins facing their channel
 142.5..159.2   table column of slot 2 (MY), pins facing the survivor band
-159.2..256.6   survivor band (exchange, selection, least cost)
-256.6..273.3   table column of slot 3 (R0), pins facing the survivor band
-278.7..333.7   table columns of slots 4 and 5 (MY, R0), pins facing their
+159.2..255.5   survivor band (exchange, selection, least cost)
+255.5..272.2   table column of slot 3 (R0), pins facing the survivor band
+277.7..332.7   table columns of slots 4 and 5 (MY, R0), pins facing their
                channel
-339.1..427.2   traceback macros (MY, R0), pins facing the output channel,
+338.1..426.2   traceback macros (MY, R0), pins facing the output channel,
                flush with the east edge, ``lvl_`` pins on the south edge below
 =============  ================================================================
 
@@ -795,7 +797,8 @@ the failing paths alone (3,760) were more than the ECO's 4% of the instances
 (2,590). With the rule the what-if loses 12 to 22 ps on the worst paths, up to
 50 ps at one endpoint, almost all from the added capacitance, and no endpoint
 fails. The baseline's margin covers this. SLVT takes 4.2% of the instances at
-placement, against the limit of 25%, and is used only where slack needs it.
+placement in that what-if and 8.8% on the final layout of R09, against the
+limit of 25%, and is used only where slack needs it.
 
 
 11. Test, clock gating and resets
@@ -808,14 +811,15 @@ Every flop is a scan flop except the flops of the synchronizers and the reset
 catch stages, which stay plain and off the chains. The reset synchronizers are
 bypassed by ``scan_mode``. The scan flops are stitched into 16 chains of at
 most 500, ordered by location, and each chain holds one clock domain. The
-chains at ``SURVIVORS`` = 6 are listed below.
+chains at ``SURVIVORS`` = 6 are listed below, as stitched and shifted in
+simulation on the final netlist of R09.
 
 ========  ======  ==============  =====
 Clock     Chains  Flops a chain   Flops
 ========  ======  ==============  =====
 core_clk  15      389 or 390      5,843
-fab_clk   1       170             170
-Total     16                      6,013
+fab_clk   1       171             171
+Total     16                      6,014
 ========  ======  ==============  =====
 
 The core chains have room for 7,500 flops, a margin of about 22%. At

@@ -29,7 +29,13 @@ not give.
    R05   grid and scan_en mended         sign-off     +53.9   0       +14.4  0         0    9087   r05_whole_signoff
    R06   clean rebuild, recorded         sign-off     +53.9   0       +14.4  0         0    9087   r06_final
    R07   late kit update ECO, recorded   sign-off     +47.0   0       +7.5   0         0    9133   r07_eco
+   R08   flow causes of added cells      sign-off     +63.0   0       +12.6  0         0    -      r08_added_cells
+   R09   closure rebuild, recorded       sign-off     +54.7   0       +5.9   0         0    8891   r09_closure
+   R10   ECO on R09, recorded            sign-off     +47.6   0       +13.0  0         0    8939   r10_eco
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
 "what-if" column of the late kit update for each layout is in that record.
+R08's figures come from ``signoff run --only slack,electrical`` on a trial
+rebuild of R06's netlist with the flow's changes, before the scan_en tree
+repair of R09, and its electrical check failed there (``r08_added_cells``).

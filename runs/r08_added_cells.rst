@@ -107,9 +107,10 @@ site wider, and 1,466 of them were legalized away from their places. The
 baseline now reads the update's banned cells (``build/kit_update/banned_cells.txt``)
 and, in placement, tree and route, gives each banned master the sites its
 replacement adds on the right (``flow/padding.tcl``), where the swap widens
-a cell in N and FS rows alike. The final layout holds 2,594 such cells, so
-the padding holds 2,594 sites (37.8 um2, 0.08% of the core), which fill
-covers until the ECO removes it.
+a cell in N and FS rows alike. The final layout of ``build/h3`` holds 2,594
+such cells, so the padding holds 2,594 sites (37.8 um2, 0.08% of the core),
+which fill covers until the ECO removes it. The final layout of R09 holds
+2,540.
 
 ``signoff/rdoq_eco.toml`` now keeps logic, placement, clock tree, pins, pin
 order and outline, and excepts nothing. ``scripts/eco_check.py`` fails when
@@ -149,27 +150,77 @@ the scan stage of R06). The cell counts of the stages are compared first.
    ===================================  =====  =====  ======  =====  =====  =======  ======
 
 The final layout holds 65,317 cells without taps and fill (R06: 67,904)
-and 23,739 um2 of cells (R06: 24,011). Timing and the ECO are compared
-next.
+and 23,739 um2 of cells (R06: 24,011).
+
+The baseline of R09 (``runs/r09_closure.rst``) was built with these flow
+changes from synthesis onwards, and its netlist includes the AHB-Lite slave
+change, so synthesis gives 54,475 cells and its figures are not compared
+with R06's one for one. Its added cells by stage are given below.
+
+.. table:: Added cells of R09 by stage (build/rdoq/cts, build/rdoq/final)
+
+   ======================  ======  =====  =====
+   Stage                   Total   Hold   SRAM
+   ======================  ======  =====  =====
+   tree                    10,481  1,865    633
+   global route, final     10,780  2,373    774
+   ======================  ======  =====  =====
+
+The breakdown of R09's final layout, which holds 65,255 cells without taps
+and fill, follows.
+
+.. table:: Added cells of R09's final layout by cause (build/rdoq/final)
+
+   ===================================  =====  =====  ======  ======  =====  =======  ======
+   Cause                                Hold   Setup  Limits  Remap   Other  Removed  Total
+   ===================================  =====  =====  ======  ======  =====  =======  ======
+   clock tree                               0      0       0       0    741        0     741
+   port buffers                             0     33       0       0    358        0     391
+   scan shift between chain neighbours  1,034    159      22       0      0        0   1,215
+   SRAM inputs                            474    285      12       3      0        0     774
+   input ports to registers               778    399       2       0      0        0   1,179
+   survivor window and rate exchange        1  4,769       8     870      0        0   5,648
+   other register paths                    86  1,611      70     205      0        0   1,972
+   rebuilt logic and tie cells              0      0       0   9,020    125  -10,285  -1,140
+   total                                2,373  7,256     114  10,098  1,224  -10,285  10,780
+   ===================================  =====  =====  ======  ======  =====  =======  ======
+
+The SRAM inputs keep the gain of ``build/h3`` (774 cells against 2,435 in
+R06). Scan shift hold grew to 1,034 buffers, against 779 in R06 and 857 in
+``build/h3``, and was not traced.
+
+The route stage of R09 also repairs the limits of the ``scan_en`` and
+``scan_mode`` trees with both ports free of case analysis, and sets the case
+again afterwards. A net under case analysis carries no slew in the flow's
+timing, so the flow's repair never saw the ``scan_en`` leaf of section 5,
+where setup repair had left an ``INVx1`` driving 20 scan enables at
+0.361 ns against 0.32 ns in sign-off (measured on ``build/h3``). R09's
+electrical check passes in both modes, with a worst slew of 0.2363 ns at SS.
+
+Timing and the ECO are compared next.
 
 .. table:: Timing and ECO, before and after
 
-   ==========================================  ============  ============
-   Figure                                      R06, R07      build/h3
-   ==========================================  ============  ============
-   flow final report, setup SS (ps)            +44.0         +39.1
-   flow final report, hold FF (ps)             +14.6         +13.0
-   sign-off setup SS, hold FF (ps)             +53.9, +14.4  +63.0, +12.6
-   sign-off slew, both modes                   pass          20 pins over
-   router violations                           0             0
-   banned cells replaced by the ECO            3,122         2,594
-   ECO hold buffers added                      6             103
-   ECO, flow extraction, setup SS / hold FF    +35.5, +7.9   +22.8, +5.9
-   frozen items                                4 of 4        6 of 6
-   frozen except                               3 patterns    none
-   cells_moved                                 1,466         0
-   cells_resized, nets_rerouted                3,122, 5,423  2,594, 4,639
-   ==========================================  ============  ============
+   ==========================================  ============  ============  ============
+   Figure                                      R06, R07      build/h3      R09, R10
+   ==========================================  ============  ============  ============
+   flow final report, setup SS (ps)            +44.0         +39.1         +44.4
+   flow final report, hold FF (ps)             +14.6         +13.0         +6.5
+   sign-off setup SS, hold FF (ps)             +53.9, +14.4  +63.0, +12.6  +54.7, +5.9
+   sign-off slew, both modes                   pass          20 pins over  pass
+   router violations                           0             0             0
+   banned cells replaced by the ECO            3,122         2,594         2,540
+   ECO hold buffers added                      6             103           115
+   ECO, flow extraction, setup SS / hold FF    +35.5, +7.9   +22.8, +5.9   +31.2, +13.3
+   frozen items                                4 of 4        6 of 6        6 of 6
+   frozen except                               3 patterns    none          none
+   cells_moved                                 1,466         0             0
+   cells_resized, nets_rerouted                3,122, 5,423  2,594, 4,639  2,540, 4,699
+   ==========================================  ============  ============  ============
+
+The R09 and R10 column comes from R09's final reports, ``eco_counts.txt``
+of R10 and the sign-off of each run. R10's sign-off gives +47.6 ps of setup
+at SS and +13.0 ps of hold at FF.
 
 The frozen check of the rebuilt ECO reads as follows.
 
@@ -196,8 +247,8 @@ violation. A trial with 20% of slew in hand at global route left it at
 driver was an ``INVx3`` after the tree stage and became an ``INVx1`` in the
 route stage's setup repair, and the limit repair after it left the net as
 it was. Holding the scan_en tree's cells at their size after the tree stage
-is the likely fix, and it was not tried here. The sign-off is not clean
-until this is mended.
+looked like the fix, and it was not tried. The cause was the case analysis
+on the ports, and the repair of section 4 mended it in R09.
 
 .. code-block:: text
 
@@ -210,7 +261,9 @@ until this is mended.
 The ECO added 103 hold buffers, against 6 in R07: 101 on register paths,
 one at an SRAM input and one on a scan link. The ECO's hold repair pads
 endpoints whose hold slack is positive but narrow, and the rebuilt baseline
-has more of them. Why it has more was not traced. Setup after the ECO fell
-from +35.5 to +22.8 ps in the flow's extraction. Scan shift hold (1,039
-cells) and the chain order are left as described in section 2. DRC, LVS
-and the ECO's timing at sign-off were not run here.
+has more of them. Why it has more was not traced, and R10 adds 115. Setup
+after the ECO fell from +35.5 to +22.8 ps in the flow's extraction, while
+R10 keeps +31.2 ps. Scan shift hold (1,039 cells here, 1,215 in R09) and the
+chain order are left as described in section 2. DRC, LVS and the ECO's
+timing at sign-off were not run on ``build/h3``. R09 and R10 pass DRC and
+LVS, and R10 passes the ECO's timing.

@@ -2,34 +2,34 @@ name,figure,value
 rdoq,bench_latency_32x32_cycles,920
 rdoq,bench_workload_cycles,33135
 rdoq,bench_workload_positions,33117
-rdoq,cell_area_um2,9086.81
+rdoq,cell_area_um2,8891.26
 rdoq,core_area_um2,45456.6
 rdoq,die_area_um2,46612.2
 rdoq,excepted_endpoints,754
 rdoq,exceptions,26
-rdoq,hold_slack_ns,0.014362
+rdoq,hold_slack_ns,0.005892
 rdoq,max_delays_ns,1.25
 rdoq,period_ns,1.25
-rdoq,power_mw,123.425
-rdoq,setup_slack_ns,0.053932
-rdoq,synth_cells,52887
-rdoq,timed_endpoints,27830
-rdoq,wire_length_um,616451
+rdoq,power_mw,123.228
+rdoq,setup_slack_ns,0.054676
+rdoq,synth_cells,54475
+rdoq,timed_endpoints,27840
+rdoq,wire_length_um,627984
 rdoq,workload_cycles_per_position,1.00054
 rdoq_eco,bench_latency_32x32_cycles,920
 rdoq_eco,bench_workload_cycles,33135
 rdoq_eco,bench_workload_positions,33117
-rdoq_eco,cell_area_um2,9133.15
+rdoq_eco,cell_area_um2,8939.09
 rdoq_eco,core_area_um2,45456.6
 rdoq_eco,die_area_um2,46612.2
 rdoq_eco,excepted_endpoints,754
 rdoq_eco,exceptions,26
-rdoq_eco,hold_slack_ns,0.007465
+rdoq_eco,hold_slack_ns,0.01295
 rdoq_eco,max_delays_ns,1.25
 rdoq_eco,period_ns,1.25
-rdoq_eco,power_mw,123.793
-rdoq_eco,setup_slack_ns,0.04702
-rdoq_eco,synth_cells,52887
-rdoq_eco,timed_endpoints,27830
-rdoq_eco,wire_length_um,619037
+rdoq_eco,power_mw,123.569
+rdoq_eco,setup_slack_ns,0.047641
+rdoq_eco,synth_cells,54475
+rdoq_eco,timed_endpoints,27840
+rdoq_eco,wire_length_um,628480
 rdoq_eco,workload_cycles_per_position,1.00054
