@@ -401,7 +401,20 @@ def run_edges(rng):
     for e in range(5):
         second.add(make_block(rng, e % 4, 3 - e % 4, e % 4, e % 2, e=e, step=0xFFFF, dc_step=0xFFFF))
     second.add(make_block(rng, 3, 3, 0, 1, e=1024, step=rng.randint(200, 2000)))
-    return [first, second]
+
+    # s2: T with bit 17 set, 8 to 14 bits over costs scaled up to meet it
+    # Candidate 12 (slot 4, choice 0) decides each block, with its value less
+    # than 2^17 under T in half of them and less than 2^17 over T in the rest.
+    threshold = rng.randint(0x20000, 0x3FFFF)
+    bits      = rng.uniform(8, 14)
+    scale     = threshold / (512 * bits)
+    third = Segment(realistic_config(rng, rng.randint(300, 1500), scale, bits),
+                    random_tables(rng, scale))
+    third.config.threshold = threshold
+    steps = typical_range(third)
+    for below, above in ((1 << 17, 0), (0, 1 << 17)) * 4:
+        third.add(compare_edge_block(rng, third, 12, below, above, steps))
+    return [first, second, third]
 
 
 def small_cost_tables(rng, top):
@@ -458,9 +471,10 @@ def final_tie_block(rng, segment, slot):
     raise RuntimeError(f"no final tie block for slot {slot}")
 
 
-def outcome_with_compare_lost(block, segment, index, window):
+def outcome_with_compare_flipped(block, segment, index, below, above=0):
     """Block result when candidate index fails its threshold compare at every
-    step where its value lies less than window below T."""
+    step where its value lies less than below under T, and passes it where the
+    value lies less than above over T."""
     tables, config = segment.tables, segment.config
     threshold = config.threshold
     slots     = model.initial_slots(model.SURVIVORS)
@@ -471,9 +485,9 @@ def outcome_with_compare_lost(block, segment, index, window):
         candidates = model.evaluate(block, tables, config, p, slots)
         values  = [model.candidate_value(slots[c.slot].s, best, c.rate, c.dist) for c in candidates]
         valid   = [c.valid for c in candidates]
-        survive = [valid[i] and values[i] < threshold
-                   and not (i == index and values[i] >= threshold - window)
-                   for i in range(len(candidates))]
+        survive = [valid[i] and values[i] < threshold for i in range(len(candidates))]
+        if valid[index] and threshold - below <= values[index] < threshold + above:
+            survive[index] = not survive[index]
         least = model.least_cost(values, valid)
         mask  = survive if any(survive) else valid
         fallback += not any(survive)
@@ -495,17 +509,17 @@ def outcome_with_compare_lost(block, segment, index, window):
             model.saturate(chosen.acc_rate + end_cost, model.MAX24), chosen.acc_dist, fallback)
 
 
-def compare_edge_block(rng, segment, index, window):
-    """A block whose result turns on candidate index passing its threshold
-    compare with a value less than window below T."""
+def compare_edge_block(rng, segment, index, below, above=0, steps=(200, 800)):
+    """A block whose result turns on the threshold compare of candidate index
+    for a value less than below under T, or less than above over T."""
     for _ in range(200000):
         wcode, hcode, tx_class, plane = random_shape(rng)
         area = (4 << wcode) * (4 << hcode)
         block = make_block(rng, wcode, hcode, tx_class, plane, e=rng.randint(16, min(area, 48)),
-                           step=rng.randint(200, 800))
+                           step=rng.randint(*steps))
         result = result_of(block, segment)
         plain = (tuple(result.levels), result.eob, result.rate, result.dist, result.fallback_steps)
-        if outcome_with_compare_lost(block, segment, index, window) != plain:
+        if outcome_with_compare_flipped(block, segment, index, below, above) != plain:
             return block
     raise RuntimeError(f"no threshold compare block for candidate {index}")
 
