@@ -34,6 +34,8 @@ not give.
    R10   ECO on R09, recorded            sign-off     +47.6   0       +13.0  0         0    8939   r10_eco
    R11   release 1.0, baseline           sign-off     +54.7   0       +5.9   0         0    8891   r11_release
    R11   release 1.0, ECO                sign-off     +47.6   0       +13.0  0         0    8939   r11_release
+   R12   edges s2 added, baseline        sign-off     +54.7   0       +5.9   0         0    8891   r12_post_release
+   R12   edges s2 added, ECO             sign-off     +47.6   0       +13.0  0         0    8939   r12_post_release
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the

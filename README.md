@@ -8,9 +8,13 @@ entropy coder in scan order with the chosen end of block, rate and
 distortion. Rate tables are loaded over AHB-Lite. The block is built in
 ASAP7 at 800 MHz, as one flat level named `rdoq` with 16 SRAM macros.
 
-This is release 1.0 (tag `v1.0`): the sources of commit 0609526, which the
-release run judged, and the records and this README added on top. Two
-databases are handed off, the baseline and the late kit update's ECO on it.
+This is release 1.0 (tag `v1.0`, commit 74edc9b): the sources of commit
+0609526, which the release run judged, and the records and this README
+added on top. Two databases are handed off, the baseline and the late kit
+update's ECO on it. Since the release, commit 3d9d528 adds one bench
+segment and nothing else; run R12 (`runs/r12_post_release.rst`) built and
+judged that commit from a clean clone in the same way, with **SIGNOFF PASS**
+for both databases and every recorded figure equal to R11's.
 
 ![Layout of rdoq](doc/rdoq_layout.png)
 
@@ -45,7 +49,7 @@ the worst paths.
 | core_clk skew at the registers | 62.5 ps (5% of the period) | 43.0 ps (sign-off), 42.7 ps (own clock report at SS) | 43.8 ps (sign-off) |
 | DRC, LVS | clean | 0 violations; LVS with the SRAMs as black boxes | the same |
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.7% and 99.4% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; 30 of 30, 19 of 20 in R12 | 29 of 30, 19 of 20; 30 of 30, 19 of 20 in R12 |
 | Late kit update ECO | no banned cell, at most 4% of other instances changed, nothing frozen moved | - | 2,540 banned buffers swapped in place, 115 added (budget 2,610), 0 moved, frozen 6 of 6 |
 
 ## State
@@ -73,6 +77,14 @@ Closed in this release:
 - Hand-off views of both databases, with their own check
   (`make check-views check-views-eco`).
 
+Closed since the release (commit 3d9d528, run R12):
+
+- The bench's `edges` run has a segment whose THRESHOLD has bit 17 set,
+  with blocks decided by one survivor's threshold compare within 2^17 of
+  T. The mutation check now catches the stuck-at on bit 17 of that
+  compare's carry-save margin (`rtl/rdoq_carry_save.v`): 30 of 30 mutants,
+  19 of 20 in control.
+
 Still open:
 
 - Hold at FF keeps +5.9 ps in the baseline, on a scan input's path into
@@ -83,12 +95,11 @@ Still open:
   (`doc/interface.rst`, section 9).
 - The coefficient port takes the beats of the block that the trellis is
   walking at most every other cycle (no throughput is lost).
-- Two mutants survive the mutation check: the configuration copy taken on
-  every held cycle instead of at HOLD's fall, which no sequence the
-  interface allows tells from the design, and a stuck-at-1 on bit 17 of the
-  carry input of one survivor cost's carry-save margin
-  (`rtl/rdoq_carry_save.v`), which no bench run tells apart and which has
-  not been analysed.
+- One mutant survives the mutation check: the configuration copy taken on
+  every held idle cycle instead of at HOLD's fall
+  (`rtl/rdoq_core_access.v`, `hold_fall`). By reasoning, not by proof, no
+  sequence the interface allows tells it from the design
+  (`runs/r12_post_release.rst`, section 3).
 - Scan-shift hold buffers (1,215) were not reduced; ordering the chains by
   clock gate was not tried (`runs/r08_added_cells.rst`).
 - Paths through the SRAMs rest on their typical-only timing views with a
