@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl  gatesyn script, slow corner netlist of rdoq
+# synth.tcl  gatesyn script, slow corner netlist of a level
 # ----------------------------------------------------------------------------
 
 # Arguments: RTL folder, constraints, netlist, report folder
@@ -54,6 +54,22 @@ set handle [open $::env(SLVT_WIDE_CELLS)]
 set_dont_use [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
 close $handle
 
+# A level on the updated kit keeps out every cell that the update bans, from
+# its first synthesis on
+if {$::env(LEVEL_KIT) eq "updated"} {
+    set handle [open $::env(BANNED_CELLS)]
+    set banned_cells {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lappend banned_cells [lindex $line 0]
+    }
+    close $handle
+    if {![llength $banned_cells]} {
+        error "no banned cells in $::env(BANNED_CELLS)"
+    }
+    set_dont_use $banned_cells
+}
+
 # ============================================================================
 # Design
 # ============================================================================
@@ -64,7 +80,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top rdoq [lsort [glob $rtl_dir/*.v]]
+# Defines of the level, such as its survivor count
+set rtl_options {}
+foreach define $::env(LEVEL_DEFINES) {
+    lappend rtl_options -define $define
+}
+read_rtl -top rdoq {*}$rtl_options [lsort [glob $rtl_dir/*.v]]
 link_design rdoq
 
 read_sdc -read_dir /opt/signoff $sdc_file
