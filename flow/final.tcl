@@ -37,7 +37,7 @@ write_sdc     -map_hpins $stage_dir/rdoq_final.sdc
 # ============================================================================
 
 # The kit has one set of extraction rules, so both corners read one file
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $stage_dir/rdoq_final.spef
 foreach corner $timing_corners {
     read_spef -corner $corner $stage_dir/rdoq_final.spef

@@ -19,14 +19,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# The outline is frozen, so that the pins agreed with the neighbours hold
-# through any change of the netlist. The utilization that results is only
-# reported.
-set die_width   428.382
-set die_height  108.810
 set core_margin 1.08
-set core_width  [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {$die_height - 2 * $core_margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -39,7 +32,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite asap7sc7p5t]
@@ -47,6 +39,25 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# A level's outline is frozen with its pins, so that the pins agreed with
+# the neighbours hold through any change of the netlist, and the utilization
+# that results is only reported. A level not yet frozen gets the 4:1 core of
+# the starting utilization, to be written into its settings with a pin table.
+set start_utilization 48.0
+set aspect            4.0
+set core_area   [expr {100.0 * ($cell_area + $macro_area) / $start_utilization}]
+set start_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width) + 2 * $core_margin}]
+set start_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height) + 2 * $core_margin}]
+if {![info exists ::env(DIE_SIZE)] || [llength $::env(DIE_SIZE)] != 2} {
+    puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+    puts [format "Floorplan: die %.3f x %.3f um at %.0f%% utilization" $start_width $start_height $start_utilization]
+    error "the level has no frozen outline (DIE_SIZE)"
+}
+lassign $::env(DIE_SIZE) die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 foreach {size step} [list $core_width $site_width $core_height $row_height] {
     if {abs($size / $step - round($size / $step)) > 1e-6} {
@@ -254,7 +265,7 @@ tapcell \
 # Every signal pin from the agreed table, placed exactly as written there.
 # The shapes are drawn in the database, because place_pin rounds a pin of an
 # odd size (the 0.069 um depth on M6 and M7) up to the next even one.
-set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : [file join [file dirname [info script]] pin_order.csv]}]
+set pin_table $::env(PIN_TABLE)
 set columns   {edge order pin layer offset_um pitch_um width_um depth_um}
 
 set handle [open $pin_table]

@@ -1,11 +1,17 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Implementation flow of rdoq, synthesis to placement
+# flow.mk  Implementation flow of one level, synthesis to GDS
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
 
 BUILD_DIR  ?= build
-BLOCK_DIR   = $(BUILD_DIR)/rdoq
+
+# Level: rdoq, or rdoq_s8 with make LEVEL=rdoq_s8
+LEVEL      ?= rdoq
+LEVEL_FILE  = flow/level_$(LEVEL).mk
+include $(LEVEL_FILE)
+
+BLOCK_DIR   = $(BUILD_DIR)/$(LEVEL)
 LOG_DIR     = $(BLOCK_DIR)/logs
 CHECK_DIR   = $(BLOCK_DIR)/checks
 PICTURE_DIR = $(BLOCK_DIR)/pictures
@@ -34,6 +40,7 @@ KIT_UPDATE_DIR = $(BUILD_DIR)/kit_update
 BANNED_CELLS   = $(KIT_UPDATE_DIR)/banned_cells.txt
 
 export BLOCK_DIR FUNC_SDC KIT_UPDATE_DIR BANNED_CELLS
+export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE
 
 .PHONY: synth floorplan pdn scan place cts route final gds clock-report ci-flow check-constraints check-layout check-place check-slvt pictures early flow-clean
 
@@ -79,14 +86,18 @@ $(call stamp,$(1)): FORCE | $(filter $(BUILD_DIR)/%,$(2))
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
 endef
 
-$(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS)))
-$(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_order.csv $(FLOW_LIBRARIES) $(FUNC_SDC)))
-$(eval $(call stage_inputs,pdn,$(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_LIBRARIES)))
-$(eval $(call stage_inputs,scan,$(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES)))
-$(eval $(call stage_inputs,place,$(SCAN_DB) flow/place.tcl $(FLOW_PADDING) $(BANNED_CELLS) $(FLOW_LIBRARIES) $(FUNC_SDC)))
-$(eval $(call stage_inputs,cts,$(PLACE_DB) flow/cts.tcl $(FLOW_PADDING) $(BANNED_CELLS) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
-$(eval $(call stage_inputs,route,$(CTS_DB) flow/route.tcl $(FLOW_PADDING) $(BANNED_CELLS) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC)))
-$(eval $(call stage_inputs,final,$(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC)))
+# Every stage reads the level's settings and the kit update's files, which
+# an updated-kit level takes as its own
+LEVEL_INPUTS = $(LEVEL_FILE) $(BANNED_CELLS)
+
+$(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_TABLE) $(FLOW_LIBRARIES) $(FUNC_SDC) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,pdn,$(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_LIBRARIES) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,scan,$(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,place,$(SCAN_DB) flow/place.tcl $(FLOW_PADDING) $(FLOW_LIBRARIES) $(FUNC_SDC) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,cts,$(PLACE_DB) flow/cts.tcl $(FLOW_PADDING) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,route,$(CTS_DB) flow/route.tcl $(FLOW_PADDING) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,final,$(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC) $(LEVEL_INPUTS)))
 $(eval $(call stage_inputs,gds,$(FINAL_DB) flow/gds.py))
 
 .PHONY: FORCE
@@ -172,7 +183,7 @@ check-constraints: $(SCAN_DB)
 	$(call run_check,check_constraints,LAYOUT=$(SCAN_DB) SDC=$(SHIFT_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=0,constraints_shift)
 
 check-layout: $(SCAN_DB) check-layout-cases
-	@python3 scripts/pin_order.py doc --table $(PIN_TABLE) --out $(PIN_DOC) --check
+	@python3 scripts/pin_order.py doc --table $(PIN_TABLE) --out $(PIN_DOC) --level $(LEVEL) --check
 	$(call run_check,check_layout,LAYOUT=$(FLOORPLAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="floorplan outline macros pins layers",layout_floorplan)
 	$(call run_check,check_layout,LAYOUT=$(SCAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan",layout_scan)
 
@@ -185,8 +196,6 @@ check-place: $(PLACE_DB)
 # Frozen outline and pin order
 # ============================================================================
 
-PIN_TABLE   = flow/pin_order.csv
-PIN_DOC     = doc/pin_order.rst
 PIN_LAYOUT ?= $(BLOCK_DIR)/final/rdoq_final.def
 CASE_DIR    = $(CHECK_DIR)/layout_cases
 
@@ -239,7 +248,7 @@ check-slvt: $(PLACE_DB)
 
 # Constraints and taps of the stitched layout, by the sign-off command
 early: $(SCAN_DB)
-	signoff run signoff/rdoq.toml --early $(BLOCK_DIR)/scan/rdoq_scan.def
+	signoff run signoff/$(LEVEL).toml --early $(BLOCK_DIR)/scan/rdoq_scan.def
 
 # ============================================================================
 # Pictures

@@ -75,8 +75,37 @@ set handle [open $::env(SLVT_WIDE_CELLS)]
 set_dont_use [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
 close $handle
 
+# A level on the updated kit also keeps out every cell that the update bans
+if {$::env(LEVEL_KIT) eq "updated"} {
+    set handle [open $::env(BANNED_CELLS)]
+    set banned_cells {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lappend banned_cells [lindex $line 0]
+    }
+    close $handle
+    if {![llength $banned_cells]} {
+        error "no banned cells in $::env(BANNED_CELLS)"
+    }
+    set_dont_use $banned_cells
+}
+
 # ============================================================================
 # Wires
 # ============================================================================
 
-source $platform_dir/setRC.tcl
+# The update raises the capacitance of M2 to M7, in the layer values and in
+# the extraction rules alike
+switch -- $::env(LEVEL_KIT) {
+    installed {
+        source $platform_dir/setRC.tcl
+        set ::extraction_rules $platform_dir/rcx_patterns.rules
+    }
+    updated {
+        source $::env(KIT_UPDATE_DIR)/setRC_update.tcl
+        set ::extraction_rules $::env(KIT_UPDATE_DIR)/rcx_patterns_update.rules
+    }
+    default {
+        error "unknown kit '$::env(LEVEL_KIT)'"
+    }
+}

@@ -1,8 +1,14 @@
 // ----------------------------------------------------------------------------
 // rdoq.v  Dazaifu-RDOQ top level
 // ----------------------------------------------------------------------------
+// Survivor count of the level: 6 in rdoq, 8 in rdoq_s8, whose build and
+// design files define RDOQ_SURVIVORS
+`ifndef RDOQ_SURVIVORS
+`define RDOQ_SURVIVORS 6
+`endif
+
 module rdoq #(
-    parameter SURVIVORS = 6
+    parameter SURVIVORS = `RDOQ_SURVIVORS
 ) (
     input  wire           core_clk,
     input  wire           core_rst_n,

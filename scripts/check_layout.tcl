@@ -6,8 +6,7 @@ set script_dir [file dirname [info script]]
 
 set target_utilization 48.0
 set utilization_slack  1.0
-set frozen_die         {0 0 428.382 108.810}
-set frozen_core        {1.08 1.08 427.302 107.730}
+set core_margin        1.08
 set pin_table          [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : [file join $script_dir .. flow pin_order.csv]}]
 set least_channel      5.0
 set least_pin_channel  15.0
@@ -109,7 +108,14 @@ proc microns {box} {
     lmap value [corners $box] { format %.3f [um $value] }
 }
 
+# The level's frozen die, width and height in um, from its settings
 proc check_outline {} {
+    if {![info exists ::env(DIE_SIZE)] || [llength $::env(DIE_SIZE)] != 2} {
+        error "the level has no frozen outline (DIE_SIZE)"
+    }
+    lassign $::env(DIE_SIZE) width height
+    set ::frozen_die  [list 0 0 $width $height]
+    set ::frozen_core [list $::core_margin $::core_margin [expr {$width - $::core_margin}] [expr {$height - $::core_margin}]]
     set die  [microns [$::block getDieArea]]
     set core [microns [$::block getCoreArea]]
     set want_die  [lmap value $::frozen_die  { format %.3f $value }]

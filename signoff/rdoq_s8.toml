@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# rdoq_s8.toml  Sign-off configuration of the eight-survivor level
+# ----------------------------------------------------------------------------
+include = "signoff/rdoq_s8.limits.toml"
+design  = "design_s8.json"
+
+# Build folder; a trial layout elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
+
+# The router's own database format is not OpenROAD's, so the checks read
+# the final DEF
+[files]
+synth = "$build/rdoq_s8/synth/rdoq_synth.v"
+def   = "$build/rdoq_s8/final/rdoq_final.def"
+gds   = "$build/rdoq_s8/final/rdoq_final.gds"
+
+# Corners of the kit, extracted with the update's rules, since the level is
+# built on the updated kit
+[[corner]]
+name = "SS"
+rcx  = "$build/kit_update/rcx_patterns_update.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "$build/kit_update/rcx_patterns_update.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "$build/kit_update/rcx_patterns_update.rules"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdoq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdoq_shift.sdc"]
+
+# Macros
+# The kit ships only a stub for fakeram7_128x64, and its other models OR a
+# write into the old word, so every macro is simulated with the project's model.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# Scan ports in the functional mode
+# They carry no data there, but the stitched chains start and end on them,
+# so they keep a budget of half a core period like any other core port.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# Power on the bench's sustained workload; each SRAM adds the specification's
+# power per macro
+[power]
+workload = "test=workload"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ, which a slave without burst state does not need"
+
+# Crossings between core_clk and fab_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.hold", "u_ahb.request", "u_access.acknowledge", "u_access.idle"]
+reason = "HOLD and the table request into the core, IDLE and the acknowledge into the fabric, one bit each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.catch1", "u_core_reset.catch2", "u_core_up.catch1", "u_core_up.catch2"]
+modes  = ["func"]
+reason = "the raw core reset clears the catch flops of the core synchronizer and of CORE_UP at once; release is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset.catch1", "u_fab_reset.catch2"]
+modes  = ["func"]
+reason = "the raw fabric reset clears the catch flops of the fabric synchronizer at once; release is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.threshold", "u_ahb.bit_cost", "u_ahb.dist_shift"]
+to     = ["u_access.cfg_threshold", "u_access.cfg_bit_cost", "u_access.cfg_dist_shift"]
+reason = "configuration is static while HOLD is set and is loaded when the synchronized HOLD falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.access_write", "u_ahb.access_kind", "u_ahb.access_index", "u_ahb.access_high", "u_ahb.lo_hold", "u_ahb.transfer_data"]
+to     = ["u_access.access_write", "u_access.access_kind", "u_access.access_index", "u_access.access_high", "u_access.access_data"]
+reason = "the fabric holds the access word from its request until the acknowledge; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_access.response"]
+to     = ["u_ahb.transfer_data"]
+reason = "the core holds the read word from before its acknowledge until the next request; the fabric loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_access.fallback_count"]
+to     = ["u_ahb.fallback_copy"]
+reason = "the counter is static while the block is held idle; the fabric samples it while the synchronized IDLE is set"
