@@ -408,6 +408,7 @@ module rdoq_tb;
     int        first_accept_cycle [0:1];
     int        source_accepted;
     int        source_refused;
+    int        source_idle;
     int        in_last_cycle      [0:1][0:MAX_BLOCKS-1];
 
     initial begin
@@ -427,6 +428,7 @@ module rdoq_tb;
         source_done         = 1'b0;
         source_accepted     = 0;
         source_refused      = 0;
+        source_idle         = 0;
         coef_valid          = 1'b0;
         coef_first          = 1'b0;
         coef_data           = 128'd0;
@@ -462,6 +464,7 @@ module rdoq_tb;
             source_done     <= 1'b0;
             source_accepted <= 0;
             source_refused  <= 0;
+            source_idle     <= 0;
             coef_valid      <= 1'b0;
             for (int b = 0; b < 2; b++) begin
                 first_accept_cycle[b] = -1;
@@ -478,6 +481,8 @@ module rdoq_tb;
             // Accepted beat
             if (coef_valid && !accepted)
                 source_refused <= source_refused + 1;
+            if (!coef_valid && source_accepted > 0 && index < source_plan_end[part])
+                source_idle <= source_idle + 1;
             if (accepted) begin
                 source_accepted <= source_accepted + 1;
                 bank = source_plan_bank[part];
@@ -1385,8 +1390,8 @@ module rdoq_tb;
             flow_error($sformatf("%s: %0d of %0d output beats after %0d cycles; %0d of %0d input beats taken",
                                  where, sink_index, sink_end, waited, source_index, source_plan_end[source_part]));
         repeat (100) @(posedge core_clk);
-        $display("%s: %0d input beats taken, %0d cycles with coef_valid and not coef_ready",
-                 where, source_accepted, source_refused);
+        $display("%s: %0d input beats taken, %0d cycles with coef_valid and not coef_ready, %0d without coef_valid",
+                 where, source_accepted, source_refused, source_idle);
         if (!source_done)
             flow_error($sformatf("%s: input beats left over (%0d of %0d taken)", where, source_index,
                                  source_plan_end[source_part]));
@@ -1415,6 +1420,10 @@ module rdoq_tb;
         for (int k = 0; k < block_count[bank]; k++) begin
             if (block_is_32x32[bank][k] && in_last_cycle[bank][k] >= 0 && out_last_cycle[bank][k] >= 0) begin
                 latency = out_last_cycle[bank][k] - in_last_cycle[bank][k];
+                if (test_name == "latency")
+                    $display("%s: 32x32 block %0d (e = %0d), last beat in at cycle %0d, last level out after %0d cycles",
+                             bank_name[bank], k, block_end[bank][k], in_last_cycle[bank][k] - first_accept_cycle[bank],
+                             latency);
                 if (latency > latency_worst)
                     latency_worst = latency;
             end

@@ -43,6 +43,8 @@ import rdoq_model as model                                     # noqa: E402
 COEF_MAX  = (1 << 17) - 1
 LEVEL_MAX = (1 << 13) - 1
 
+LATENCY_FULL_BLOCKS = 6
+
 
 # ------------------------------------------------------------------------------
 #  Tables
@@ -291,12 +293,25 @@ def run_workload(rng):
     return [segment]
 
 
+def walked_full_block(rng, segment, steps):
+    """A full block whose chosen end of block is its last position, so that
+    the traceback reads every decision word."""
+    while True:
+        step = rng.randint(*steps)
+        magnitudes = realistic_levels(rng, 1024, step)
+        magnitudes[-1] = rng.randint(4, 8)
+        block = make_block(rng, 3, 3, 0, 0, e=1024, step=step, magnitudes=magnitudes)
+        if result_of(block, segment).eob == 1024:
+            return block
+
+
 def run_latency(rng):
+    # Full blocks back to back: from the third on, each one's beats wait for
+    # the buffer of the block two ahead, which is the worst latency.
     segment = realistic_segment(rng)
     steps = typical_range(segment)
-    segment.add(full_block(rng, step=rng.randint(*steps)),
-                full_block(rng, step=rng.randint(*steps)),
-                make_block(rng, 0, 0, 0, 0, e=8, step=rng.randint(*steps)),
+    segment.add(*[walked_full_block(rng, segment, steps) for _ in range(LATENCY_FULL_BLOCKS)])
+    segment.add(make_block(rng, 0, 0, 0, 0, e=8, step=rng.randint(*steps)),
                 full_block(rng, step=rng.randint(*steps)))
     return [segment]
 
