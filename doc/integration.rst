@@ -320,6 +320,32 @@ or outline, with no exception. The ECO's LEF is byte for byte the
 baseline's. Its netlist, GDS, SPEF and Liberty differ, so a top that takes
 the ECO must take all four together.
 
+The ECO's targets are judged as listed below. The goals in the ECO's
+sign-off configuration bound the figures of the frozen check, and
+``make eco-check`` counts what those figures cannot tell apart.
+
+==================================  ================================  ==============
+Target                              Judged by                         Bound
+==================================  ================================  ==============
+No banned instance left             ``make eco-check``                0
+Banned instances swapped in place   ``make eco-check``                2,540
+Cells changed beyond the swaps      goal ``cells_changed``            at most 2,610
+Cells moved                         goal ``cells_moved``              0
+Logic, placement, clock tree        frozen check                      unchanged
+Macros, pins, pin order, outline    frozen check                      unchanged
+==================================  ================================  ==============
+
+The goal ``cells_changed`` adds the cells added, removed, moved and resized,
+and takes off the 2,540 banned instances of the frozen start, since the
+figure of resized cells counts their swaps too. The check of
+``make eco-check`` holds that count. It fails when a banned instance of the
+start is not swapped or a banned instance is left. A banned cell that timing
+repair resizes past its listed replacement counts as one swap, since it is
+one instance replaced. The check also lists the resizes of cells that were
+not banned, which the goal counts. On the frozen figures of R12 (115 cells
+added, 2,540 resized, none removed or moved), ``cells_changed`` is 115.
+The goals came after R12, and no recorded run has judged them yet.
+
 
 11. Views
 =========

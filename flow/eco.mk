@@ -7,7 +7,9 @@ ECO_DB        = $(ECO_DIR)/rdoq_eco.odb
 ECO_DEF       = $(ECO_DIR)/rdoq_eco.def
 ECO_GDS       = $(ECO_DIR)/rdoq_eco.gds
 ECO_START_DEF = $(ECO_DIR)/start/rdoq_final.def
-ECO_SHARE     = 4
+# Banned instances of the frozen start, which the sign-off goal
+# cells_changed takes off cells_resized
+ECO_SWAPS     = 2540
 
 .PHONY: eco eco-check eco-check-cases cell-causes
 
@@ -42,16 +44,17 @@ $(ECO_START_DEF): $(FINAL_DB)
 
 eco-check: $(ECO_DEF) $(ECO_START_DEF)
 	python3 scripts/eco_check.py --start $(ECO_START_DEF) --eco $(ECO_DEF) \
-	    --banned $(BANNED_CELLS) --share $(ECO_SHARE)
+	    --banned $(BANNED_CELLS) --swaps $(ECO_SWAPS)
 
-# The check must fail on every bad case
-ECO_CASES = tests/cases/eco_check
+# The check must fail on every bad case; start.def holds two banned cells
+ECO_CASES      = tests/cases/eco_check
+ECO_CASE_SWAPS = 2
 
 eco-check-cases: $(BANNED_CELLS)
 	@$(call make_folder,$(ECO_DIR))
 	@for eco in $(ECO_CASES)/*_eco.def; do \
 	    python3 scripts/eco_check.py --start $(ECO_CASES)/start.def --eco $$eco \
-	        --banned $(BANNED_CELLS) --share $(ECO_SHARE) > $(ECO_DIR)/eco_case.log 2>&1; \
+	        --banned $(BANNED_CELLS) --swaps $(ECO_CASE_SWAPS) > $(ECO_DIR)/eco_case.log 2>&1; \
 	    status=$$?; \
 	    echo "$$eco: exit $$status, $$(grep -m1 FAIL $(ECO_DIR)/eco_case.log)"; \
 	    [ $$status -ne 0 ] || { echo "eco_check passed the bad case $$eco"; exit 1; }; \

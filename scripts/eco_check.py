@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# eco_check.py  ECO layout against the frozen one
+# eco_check.py  Banned cells and their swaps in the ECO layout
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -9,7 +9,6 @@ import sys
 
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO_CELLS    = re.compile(r"^fakeram")
-PLACEMENT      = re.compile(r"\+\s*(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?")
 
 
 class CheckError(Exception):
@@ -26,48 +25,33 @@ def statements(lines, section):
     raise CheckError(f"no END {section}")
 
 
-def read_def(path):
+def read_components(path):
     try:
         with open(path) as handle:
             lines = iter(handle.readlines())
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error}")
 
-    layout = {"die": None, "components": {}, "pins": {}}
+    components = {}
     for line in lines:
-        if line.startswith("DIEAREA"):
-            layout["die"] = line.split(";")[0].split(None, 1)[1].strip()
+        if not line.startswith("COMPONENTS"):
+            continue
+        for statement in statements(lines, "COMPONENTS"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            fields = statement.split()
+            if fields[0] != "-" or len(fields) < 3:
+                raise CheckError(f"{path}: unparsed component '{statement[:80]}'")
+            components[fields[1].replace("\\", "")] = fields[2]
 
-        elif line.startswith("COMPONENTS"):
-            for statement in statements(lines, "COMPONENTS"):
-                statement = statement.strip()
-                if not statement:
-                    continue
-                fields = statement.split()
-                placement = PLACEMENT.search(statement)
-                if fields[0] != "-" or len(fields) < 3 or not placement:
-                    raise CheckError(f"{path}: unparsed component '{statement[:80]}'")
-                name = fields[1].replace("\\", "")
-                layout["components"][name] = (fields[2], placement.groups())
-
-        elif line.startswith("PINS"):
-            for statement in statements(lines, "PINS"):
-                statement = statement.strip()
-                if not statement:
-                    continue
-                fields = statement.split()
-                if fields[0] != "-" or len(fields) < 2:
-                    raise CheckError(f"{path}: unparsed pin '{statement[:80]}'")
-                shapes = re.findall(r"\+\s*(?:LAYER|PLACED|FIXED|COVER|PORT)[^+]*", statement)
-                layout["pins"][fields[1]] = " ".join(" ".join(shape.split()) for shape in shapes)
-
-    if layout["die"] is None or not layout["components"] or not layout["pins"]:
-        raise CheckError(f"{path}: no DIEAREA, COMPONENTS or PINS")
-    return layout
+    if not components:
+        raise CheckError(f"{path}: no COMPONENTS")
+    return components
 
 
 def read_banned(path):
-    banned = set()
+    replacements = {}
     try:
         with open(path) as handle:
             for line in handle:
@@ -76,91 +60,67 @@ def read_banned(path):
                 fields = line.split()
                 if len(fields) != 3:
                     raise CheckError(f"{path}: unreadable line '{line.strip()}'")
-                banned.add(fields[0])
+                replacements[fields[0]] = fields[2]
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error}")
-    if not banned:
+    if not replacements:
         raise CheckError(f"{path}: no banned cells")
-    return banned
+    return replacements
 
 
 def is_logic(master):
     return not PHYSICAL_CELLS.match(master) and not MACRO_CELLS.match(master)
 
 
-def compare(start, eco, banned, share):
+# The sign-off command judges cells added, removed, resized and moved against
+# the budget (goals in signoff/rdoq_eco.toml), and macros, pins and outline in
+# its frozen check. Its cells_resized cannot tell a swapped banned cell from any
+# other resize, so the goal takes the swaps off by count, and this script
+# holds that count.
+def compare(start, eco, replacements, swaps):
     misses = []
 
-    # Banned cells
-    remaining = sorted(name for name, (master, _) in eco["components"].items() if master in banned)
-    print(f"banned instances left     {len(remaining):7d}")
+    # Banned cells left
+    remaining = sorted(name for name, master in eco.items() if master in replacements)
+    print(f"banned instances left      {len(remaining):7d}")
     if remaining:
         misses.append(f"{len(remaining)} banned instances remain, first {remaining[0]}")
 
-    # Other instances
-    start_logic = {name: entry for name, entry in start["components"].items() if is_logic(entry[0])}
-    eco_logic   = {name: entry for name, entry in eco["components"].items() if is_logic(entry[0])}
-    replaced    = {name for name, (master, _) in start_logic.items() if master in banned}
-    resized     = [name for name in start_logic if name not in replaced and name in eco_logic
-                   and eco_logic[name][0] != start_logic[name][0]]
-    moved       = [name for name in start_logic if name not in replaced and name in eco_logic
-                   and eco_logic[name][1] != start_logic[name][1]]
-    shifted     = [name for name in replaced if name in eco_logic and eco_logic[name][1] != start_logic[name][1]]
-    removed     = [name for name in start_logic if name not in eco_logic]
-    added       = [name for name in eco_logic if name not in start_logic]
-    changed     = set(resized) | set(moved) | set(removed) | set(added)
-    budget      = int(share / 100.0 * len(start_logic))
-    print(f"frozen logic instances    {len(start_logic):7d}")
-    print(f"banned in the frozen      {len(replaced):7d}")
-    print(f"replaced and moved        {len(shifted):7d}")
-    print(f"others resized            {len(resized):7d}")
-    print(f"others moved              {len(moved):7d}")
-    print(f"removed                   {len(removed):7d}")
-    print(f"added                     {len(added):7d}")
-    print(f"others changed            {len(changed):7d}   budget {budget} ({share:g}%)")
-    # The baseline leaves room for every replacement, and the sign-off's
-    # frozen table excepts none
-    if shifted:
-        misses.append(f"{len(shifted)} replaced instances moved, first {sorted(shifted)[0]}")
-    if len(changed) > budget:
-        misses.append(f"{len(changed)} other instances changed, budget {budget}")
-
-    # Macros
-    start_macros = {name: entry for name, entry in start["components"].items() if MACRO_CELLS.match(entry[0])}
-    moved_macros = [name for name, entry in start_macros.items() if eco["components"].get(name) != entry]
-    print(f"macros moved              {len(moved_macros):7d} of {len(start_macros)}")
-    if moved_macros:
-        misses.append(f"{len(moved_macros)} macros moved, first {moved_macros[0]}")
-
-    # Pins and outline
-    moved_pins = [name for name, shapes in start["pins"].items() if eco["pins"].get(name) != shapes]
-    moved_pins += [name for name in eco["pins"] if name not in start["pins"]]
-    print(f"pins changed              {len(moved_pins):7d} of {len(start['pins'])}")
-    if moved_pins:
-        misses.append(f"{len(moved_pins)} pins changed, first {moved_pins[0]}")
-    if start["die"] != eco["die"]:
-        misses.append(f"die area changed from {start['die']} to {eco['die']}")
+    # Swaps and other resizes
+    kept     = {name: master for name, master in start.items() if is_logic(master) and name in eco}
+    resized  = [name for name, master in kept.items() if eco[name] != master]
+    swapped  = [name for name in resized if kept[name] in replacements]
+    listed   = [name for name in swapped if replacements[kept[name]] == eco[name]]
+    others   = [name for name in resized if kept[name] not in replacements]
+    print(f"banned instances swapped   {len(swapped):7d}   goal takes off {swaps}")
+    print(f"  by the listed cell       {len(listed):7d}")
+    print(f"  resized past it          {len(swapped) - len(listed):7d}")
+    print(f"other cells resized        {len(others):7d}   within the goal's cells_resized")
+    if len(swapped) != swaps:
+        misses.append(f"{len(swapped)} banned instances swapped, the goal takes off {swaps}")
 
     return misses
 
 
 def main():
-    parser = argparse.ArgumentParser(description="ECO layout against the frozen one")
+    parser = argparse.ArgumentParser(description="Banned cells and their swaps in the ECO layout")
     parser.add_argument("--start",  required=True, help="frozen DEF")
     parser.add_argument("--eco",    required=True, help="ECO DEF")
     parser.add_argument("--banned", required=True, help="banned_cells.txt of the kit update")
-    parser.add_argument("--share",  type=float, default=4.0, help="budget of other instances, percent")
+    parser.add_argument("--swaps",  required=True, type=int,
+                        help="banned instances of the frozen start, which the sign-off goal takes off")
     args = parser.parse_args()
 
     try:
-        banned = read_banned(args.banned)
-        start  = read_def(args.start)
-        eco    = read_def(args.eco)
-        misses = compare(start, eco, banned, args.share)
+        replacements = read_banned(args.banned)
+        start        = read_components(args.start)
+        eco          = read_components(args.eco)
+        misses       = compare(start, eco, replacements, args.swaps)
     except CheckError as error:
         print(f"eco_check: FAIL, cannot check: {error}")
         return 2
 
+    print("eco_check: changed cells against the budget are judged by the sign-off goals")
     for miss in misses:
         print(f"eco_check: FAIL, {miss}")
     if misses:

@@ -1,13 +1,12 @@
-# macro_eco.def  eco_check case: an SRAM moves one row
+# banned_removed_eco.def  eco_check case: a banned BUFx2 is removed, not swapped
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN rdoq ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 5 ;
-    - u_ram fakeram7_128x64 + FIXED ( 1000 1270 ) N ;
-    - hold1 BUFx3_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
+COMPONENTS 4 ;
+    - u_ram fakeram7_128x64 + FIXED ( 1000 1000 ) N ;
     - rebuffer2 BUFx6f_ASAP7_75t_L + PLACED ( 12000 1350 ) FS ;
     - _000001_ NAND2x1_ASAP7_75t_R + PLACED ( 14000 1080 ) N ;
     - u_core.state\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 15000 1350 ) FS ;

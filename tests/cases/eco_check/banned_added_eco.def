@@ -1,14 +1,15 @@
-# banned_left_eco.def  eco_check case: a banned BUFx2 is left in place
+# banned_added_eco.def  eco_check case: a hold buffer of a banned size is added
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN rdoq ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
     - u_ram fakeram7_128x64 + FIXED ( 1000 1000 ) N ;
-    - hold1 BUFx2_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
+    - hold1 BUFx3_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
     - rebuffer2 BUFx6f_ASAP7_75t_L + PLACED ( 12000 1350 ) FS ;
+    - hold2 BUFx2_ASAP7_75t_R + PLACED ( 13000 1080 ) N ;
     - _000001_ NAND2x1_ASAP7_75t_R + PLACED ( 14000 1080 ) N ;
     - u_core.state\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 15000 1350 ) FS ;
 END COMPONENTS
