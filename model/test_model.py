@@ -5,6 +5,7 @@
 import itertools
 import pathlib
 import random
+import re
 import shutil
 
 import pytest
@@ -12,6 +13,10 @@ import pytest
 import rdoq_model as model
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+# Survivor counts of the levels; checks whose outcome depends on the count
+# run at each of them
+SURVIVOR_COUNTS = (6, 8)
 
 
 @pytest.fixture(autouse=True)
@@ -332,7 +337,7 @@ def check_fixed_order_and_duplicate():
     assert [s.valid for s in new] == [True, True, False, True, False, False, False, False]
 
 
-def check_threshold_and_fallback():
+def check_threshold_and_fallback(survivors=model.SURVIVORS):
     slots = valid_slots([0, 5])
     specs = [(100, 0, True), (99, 0, True), (0, 0, False), (98, 0, True), (97, 0, True), (0, 0, False)]
     new, D, record, fell_back = model.survivor_step(slots, 0, hand_candidates(slots, specs), 1, 2, 100)
@@ -343,14 +348,14 @@ def check_threshold_and_fallback():
     assert fell_back and D == 99
     assert record.codes == [1, 0] and new[1].valid and new[1].s == 100
 
-    _, _, results = random_run(3, threshold=0)
+    _, _, results = random_run(3, survivors, threshold=0)
     for block, result in results:
         assert result.fallback_steps == block.header.end
-    _, _, results = random_run(3, threshold=model.MAX20)
+    _, _, results = random_run(3, survivors, threshold=model.MAX20)
     assert all(result.fallback_steps == 0 for _, result in results)
 
 
-def check_new_state():
+def check_new_state(survivors=model.SURVIVORS):
     parent = model.Slot(valid=True, s=7, window=(1, 2) + (0,) * 62, acc_rate=model.MAX24 - 3,
                         acc_dist=model.MAX32 - 1, eob=0, nz=0)
     child = model.child_slot(parent, model.Candidate(0, 0, True, 9, 5, 5), 33, 12, -9)
@@ -368,7 +373,7 @@ def check_new_state():
     tables = random_tables(rng)
     config = model.Config(2500, 300, 2)
     block = tiny_block(rng, 2, 2, 0, 120)
-    slots, D = model.initial_slots(8), 0
+    slots, D = model.initial_slots(survivors), 0
     for p in range(119, -1, -1):
         candidates = model.evaluate(block, tables, config, p, slots)
         slots, D, _, _ = model.survivor_step(slots, D, candidates, p, block.initial[p], config.threshold)
@@ -410,11 +415,13 @@ def check_brute_force():
         assert result.rate < model.MAX24 and result.fallback_steps == 0
 
 
-def check_traceback():
+def check_traceback(survivors=model.SURVIVORS):
     for seed in range(3):
         for threshold in (0, 2000, model.MAX20):
-            _, _, results = random_run(seed, threshold=threshold)
+            _, _, results = random_run(seed, survivors, threshold=threshold)
             for block, result in results:
+                assert len(result.slots) == survivors
+                assert all(len(record.codes) == survivors for record in result.records)
                 chosen = result.slots[result.final_slot]
                 traced = model.traceback(result.records, result.final_slot, result.eob)
                 assert traced == model.path_levels(chosen.path, block.header.end)
@@ -426,14 +433,14 @@ def check_traceback():
                 assert result.eob == 0 or result.levels[result.eob - 1] != 0
 
 
-def check_saturation():
+def check_saturation(survivors=model.SURVIVORS):
     rng = random.Random(4)
     tables = model.Tables([(0xFFFF,) * 4] * 256, [(0xFFFF,) * 4] * 128, [0xFFFF] * 86)
     config = model.Config(model.MAX20, 0xFFFF, 0)
     header = model.Header(3, 3, 0, 0, 80, 16, 16)
     initial = [rng.choice([8191, -8192]) for _ in range(80)]
     block = model.Block(header, [131071 if L > 0 else -131072 for L in initial], initial)
-    result = model.run_block(block, tables, config)
+    result = model.run_block(block, tables, config, survivors)
     assert result.fallback_steps == 80
     assert all(slot.s == model.MAX20 for slot in result.slots if slot.valid)
     assert result.final_slot == 0
@@ -493,7 +500,7 @@ def check_beats():
     assert single == [0b11 << 131 | 7 << 96]
 
 
-def check_folder_round_trip(tmp_path):
+def check_folder_round_trip(tmp_path, survivors=model.SURVIVORS):
     rng = random.Random(12)
     tables = random_tables(rng)
     config = model.Config(2800, 350, 2)
@@ -501,13 +508,13 @@ def check_folder_round_trip(tmp_path):
                          rng.randint(0, 40)) for _ in range(6)]
     beats = [beat for block in blocks for beat in model.input_beats(block)]
     out = [beat for block in blocks
-           for beat in model.output_beats(model.run_block(block, tables, config))]
+           for beat in model.output_beats(model.run_block(block, tables, config, survivors))]
     model.write_hex(tmp_path / "config.hex", config.lines(), model.WORD_DIGITS)
     model.write_hex(tmp_path / "tables.hex", tables.lines(), model.TABLE_DIGITS)
     model.write_hex(tmp_path / "in.hex", [f << 128 | d for f, d in beats], model.IN_DIGITS)
     model.write_hex(tmp_path / "out.hex", out, model.OUT_DIGITS)
     model.write_hex(tmp_path / "counts.hex", [len(beats), len(out)], model.WORD_DIGITS)
-    assert model.main([str(tmp_path), "--check"]) == 0
+    assert model.main([str(tmp_path), "--survivors", str(survivors), "--check"]) == 0
 
 
 CHECKS = {
@@ -533,13 +540,23 @@ CHECKS = {
 }
 
 
-@pytest.mark.parametrize("name", CHECKS)
+SURVIVOR_CHECKS = {"threshold_fallback", "new_state", "traceback", "saturation"}
+
+
+@pytest.mark.parametrize("name", sorted(set(CHECKS) - SURVIVOR_CHECKS))
 def test_model(name):
     CHECKS[name]()
 
 
-def test_folder_round_trip(tmp_path):
-    check_folder_round_trip(tmp_path)
+@pytest.mark.parametrize("survivors", SURVIVOR_COUNTS)
+@pytest.mark.parametrize("name", sorted(SURVIVOR_CHECKS))
+def test_model_survivors(name, survivors):
+    CHECKS[name](survivors)
+
+
+@pytest.mark.parametrize("survivors", SURVIVOR_COUNTS)
+def test_folder_round_trip(tmp_path, survivors):
+    check_folder_round_trip(tmp_path, survivors)
 
 
 # ------------------------------------------------------------------------------
@@ -550,11 +567,19 @@ def vector_folders():
     return sorted(path.parent for path in CASES.rglob("out.hex"))
 
 
+def folder_survivors(folder):
+    """Survivor count of a vector folder: sN/ holds the set for N."""
+    top = folder.relative_to(CASES).parts[0]
+    return int(top[1:]) if re.fullmatch(r"s[0-9]+", top) else model.SURVIVORS
+
+
 def test_stored_vectors():
     folders = vector_folders()
     assert folders, "no vector folders under tests/cases"
+    assert {folder_survivors(folder) for folder in folders} == set(SURVIVOR_COUNTS)
     for folder in folders:
-        assert model.main([str(folder), "--check"]) == 0, folder
+        survivors = folder_survivors(folder)
+        assert model.main([str(folder), "--survivors", str(survivors), "--check"]) == 0, folder
 
 
 # ------------------------------------------------------------------------------
@@ -706,6 +731,15 @@ def test_check_bites(monkeypatch, name, rule, broken):
 
 def test_every_check_has_a_negative():
     assert {name for name, _, _ in BREAKS} == set(CHECKS)
+
+
+@pytest.mark.negative
+@pytest.mark.parametrize("survivors, other", [(6, 8), (8, 6)])
+def test_vector_set_needs_its_count(survivors, other):
+    folder = CASES / "workload" if survivors == model.SURVIVORS else CASES / f"s{survivors}" / "workload"
+    if not (folder / "out.hex").exists():
+        pytest.fail(f"{folder} is missing")
+    assert model.main([str(folder), "--survivors", str(other), "--check"]) == 1
 
 
 @pytest.mark.negative

@@ -1455,10 +1455,26 @@ module rdoq_tb;
     // ------------------------------------------------------------------------
     int segment_count;
 
+    // Vector set
+    // Expected levels depend on the survivor count, which a level sets with
+    // its RDOQ_SURVIVORS define. The set for 6 has no folder of its own.
+`ifdef RDOQ_SURVIVORS
+    localparam VECTOR_SURVIVORS = `RDOQ_SURVIVORS;
+`else
+    localparam VECTOR_SURVIVORS = 6;
+`endif
+
+    function automatic string vector_root();
+        if (VECTOR_SURVIVORS == 6)
+            vector_root = "tests/cases";
+        else
+            vector_root = $sformatf("tests/cases/s%0d", VECTOR_SURVIVORS);
+    endfunction
+
     // Folder of segment n: the run's folder, or its s<n> folders
     function automatic string segment_folder(input int n);
         string single;
-        single = $sformatf("tests/cases/%s", test_name);
+        single = $sformatf("%s/%s", vector_root(), test_name);
         if (file_exists({single, "/counts.hex"}))
             segment_folder = (n == 0) ? single : "";
         else if (file_exists($sformatf("%s/s%0d/counts.hex", single, n)))
@@ -2110,7 +2126,7 @@ module rdoq_tb;
         while (segment_count < 4 && segment_folder(segment_count) != "")
             segment_count++;
         if (segment_count == 0) begin
-            flow_error($sformatf("no vector folder tests/cases/%s", test_name));
+            flow_error($sformatf("no vector folder %s/%s", vector_root(), test_name));
             $finish;
         end
         load_segment(0, segment_folder(0));

@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------------
 set -u
 
-# Usage: [RTL_PATCH=FILE] run_bench.sh [BUILD [START ...]]
+# Usage: [RTL_PATCH=FILE] [SURVIVORS=N] run_bench.sh [BUILD [START ...]]
 # A start is zeros (the default), ones or seedN, the state that registers,
 # memories and the testbench's own variables hold at time 0.  RTL_PATCH
 # names a patch of rtl/ (a fault of tests/cases/faults/) that the build
-# applies to a copy of the RTL.
+# applies to a copy of the RTL.  SURVIVORS builds the level with that
+# survivor count (RDOQ_SURVIVORS), which also picks the bench's vector set.
 build=${1:-/var/cache/rdoq-tb}
 shift $(( $# > 0 ? 1 : 0 ))
 starts=${*:-zeros}
@@ -75,10 +76,15 @@ if [ -n "${RTL_PATCH:-}" ]; then
     patched=(-y "$build/patched/rtl")
 fi
 
+defines=()
+if [ -n "${SURVIVORS:-}" ]; then
+    defines=(-DRDOQ_SURVIVORS="$SURVIVORS")
+fi
+
 # Build
 if ! verilator --binary --timing -j 4 --top-module rdoq_tb --timescale 1ns/1ps \
         --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o rdoq_tb \
-        "${patched[@]}" -f tb/rdoq_tb.f "$build/kit_cells.v" > "$build/build.log" 2>&1; then
+        "${defines[@]}" "${patched[@]}" -f tb/rdoq_tb.f "$build/kit_cells.v" > "$build/build.log" 2>&1; then
     grep -m 5 '%Error' "$build/build.log"
     echo "build failed, see $build/build.log"
     exit 1

@@ -1,12 +1,14 @@
 # ==============================================================================
 #  generate.py            Bench vector folders from the reference model
 # ==============================================================================
-"""Usage: python3 tests/cases/generate.py [--check] [RUN ...]
+"""Usage: python3 tests/cases/generate.py [--check] [--survivors N] [RUN ...]
 
 Writes one folder per bench run next to this file (RUN/s0, RUN/s1 for runs
 with several segments), or with --check compares the stored folders with a
-fresh generation. Every file starts with a comment line and is read with
-$readmemh:
+fresh generation. The set for SURVIVORS = 6, the model's default, lies next
+to this file and the set for another count N under sN/; without --survivors
+every set in SURVIVOR_SETS is written or checked. Every file starts with a
+comment line and is read with $readmemh:
 
   config.hex   3 lines of 8 digits: THRESHOLD, BIT_COST, DIST_SHIFT
   tables.hex   1622 lines of 4 digits: base words 0..255 (cost 0..3 each),
@@ -25,7 +27,7 @@ $readmemh:
                other bits 0
 
 Dropped beats (coef_first = 0 while a header is expected) count in
-counts.hex but belong to no block. The vectors hold for SURVIVORS = 6, the model's default.
+counts.hex but belong to no block.
 """
 
 import argparse
@@ -43,6 +45,7 @@ import rdoq_model as model                                     # noqa: E402
 COEF_MAX  = (1 << 17) - 1
 LEVEL_MAX = (1 << 13) - 1
 
+SURVIVOR_SETS       = (6, 8)
 LATENCY_FULL_BLOCKS = 6
 
 
@@ -249,7 +252,7 @@ def full_block(rng, plane=0, step=None):
 
 
 def result_of(block, segment):
-    return model.run_block(block, segment.tables, segment.config)
+    return model.run_block(block, segment.tables, segment.config, segment.survivors)
 
 
 # ------------------------------------------------------------------------------
@@ -257,21 +260,22 @@ def result_of(block, segment):
 # ------------------------------------------------------------------------------
 
 class Segment:
-    def __init__(self, config, tables):
-        self.config = config
-        self.tables = tables
-        self.stream = []               # blocks and raw (first, data) beats
+    def __init__(self, config, tables, survivors):
+        self.config    = config
+        self.tables    = tables
+        self.survivors = survivors
+        self.stream    = []            # blocks and raw (first, data) beats
 
     def add(self, *items):
         self.stream.extend(items)
 
 
-def realistic_segment(rng, typical_step=None, threshold_bits=None):
+def realistic_segment(rng, survivors, typical_step=None, threshold_bits=None):
     typical_step   = typical_step or rng.randint(48, 240)
     scale          = rng.uniform(0.6, 1.6)
     threshold_bits = threshold_bits or rng.uniform(8, 14)
     return Segment(realistic_config(rng, typical_step, scale, threshold_bits),
-                   random_tables(rng, scale))
+                   random_tables(rng, scale), survivors)
 
 
 def typical_range(segment):
@@ -283,8 +287,8 @@ def typical_range(segment):
 #  Runs
 # ------------------------------------------------------------------------------
 
-def run_workload(rng):
-    segment = realistic_segment(rng)
+def run_workload(rng, survivors):
+    segment = realistic_segment(rng, survivors)
     steps = typical_range(segment)
     segment.add(full_block(rng, step=rng.randint(*steps)))
     segment.add(*mixed_blocks(rng, 15500, steps))
@@ -305,10 +309,10 @@ def walked_full_block(rng, segment, steps):
             return block
 
 
-def run_latency(rng):
+def run_latency(rng, survivors):
     # Full blocks back to back: from the third on, each one's beats wait for
     # the buffer of the block two ahead, which is the worst latency.
-    segment = realistic_segment(rng)
+    segment = realistic_segment(rng, survivors)
     steps = typical_range(segment)
     segment.add(*[walked_full_block(rng, segment, steps) for _ in range(LATENCY_FULL_BLOCKS)])
     segment.add(make_block(rng, 0, 0, 0, 0, e=8, step=rng.randint(*steps)),
@@ -330,8 +334,8 @@ def short_block_ending_low(rng, segment, steps):
             return block
 
 
-def run_long_short(rng):
-    segment = realistic_segment(rng)
+def run_long_short(rng, survivors):
+    segment = realistic_segment(rng, survivors)
     steps = typical_range(segment)
     segment.add(make_block(rng, 3, 3, 0, 0, e=400, step=rng.randint(*steps)))
     segment.add(*[make_block(rng, 0, 0, rng.choice([0, 1, 2]), rng.randint(0, 1), e=10,
@@ -345,8 +349,8 @@ def run_long_short(rng):
     return [segment]
 
 
-def run_zero_branch(rng):
-    segment = realistic_segment(rng)
+def run_zero_branch(rng, survivors):
+    segment = realistic_segment(rng, survivors)
     steps = typical_range(segment)
     shapes = [(0, 0, 0), (1, 1, 0), (2, 2, 0), (3, 3, 0), (1, 0, 1), (0, 2, 2), (3, 1, 0), (2, 3, 1)]
     for n in range(24):
@@ -382,9 +386,9 @@ def extreme_block(rng, wcode, hcode, tx_class, plane, e, level_choices, step, dc
     return model.Block(header, coefs, initial, padding)
 
 
-def run_edges(rng):
+def run_edges(rng, survivors):
     # s0: DIST_SHIFT 0, ends of block 0..4, limits of every header field
-    first = realistic_segment(rng, typical_step=1)
+    first = realistic_segment(rng, survivors, typical_step=1)
     first.config.dist_shift = 0
     steps = (4, 48)
     first.add((0, rng.getrandbits(128)), (0, 0))
@@ -408,7 +412,7 @@ def run_edges(rng):
     first.add(*violation)
 
     # s1: DIST_SHIFT 15, BIT_COST and costs at their maximum, T at its maximum
-    second = Segment(model.Config(model.MAX20, 0xFFFF, 15), saturating_tables(rng))
+    second = Segment(model.Config(model.MAX20, 0xFFFF, 15), saturating_tables(rng), survivors)
     second.add(extreme_block(rng, 3, 3, 0, 0, 1024, [LEVEL_MAX, -LEVEL_MAX - 1, 40, -41, 3], 1))
     second.add(extreme_block(rng, 3, 3, 2, 1, 1024, [1, -1, 2, 0], 0xFFFF, 0xFFFF))
     second.add(extreme_block(rng, 2, 2, 3, 0, 256, [LEVEL_MAX, -LEVEL_MAX - 1, 0], 0xFFFF, 0))
@@ -420,11 +424,13 @@ def run_edges(rng):
     # s2: T with bit 17 set, 8 to 14 bits over costs scaled up to meet it
     # Candidate 12 (slot 4, choice 0) decides each block, with its value less
     # than 2^17 under T in half of them and less than 2^17 over T in the rest.
+    # Candidates are numbered 3 * slot + choice at any survivor count, and the
+    # blocks are drawn against the set's own count, so the compare is the same.
     threshold = rng.randint(0x20000, 0x3FFFF)
     bits      = rng.uniform(8, 14)
     scale     = threshold / (512 * bits)
     third = Segment(realistic_config(rng, rng.randint(300, 1500), scale, bits),
-                    random_tables(rng, scale))
+                    random_tables(rng, scale), survivors)
     third.config.threshold = threshold
     steps = typical_range(third)
     for below, above in ((1 << 17, 0), (0, 1 << 17)) * 4:
@@ -492,7 +498,7 @@ def outcome_with_compare_flipped(block, segment, index, below, above=0):
     value lies less than above over T."""
     tables, config = segment.tables, segment.config
     threshold = config.threshold
-    slots     = model.initial_slots(model.SURVIVORS)
+    slots     = model.initial_slots(segment.survivors)
     best      = 0
     records   = [None] * block.header.end
     fallback  = 0
@@ -539,24 +545,26 @@ def compare_edge_block(rng, segment, index, below, above=0, steps=(200, 800)):
     raise RuntimeError(f"no threshold compare block for candidate {index}")
 
 
-def run_thresholds(rng):
+def run_thresholds(rng, survivors):
     segments = []
     for threshold in (0, model.MAX20):
-        segment = realistic_segment(rng)
+        segment = realistic_segment(rng, survivors)
         segment.config.threshold = threshold
         steps = typical_range(segment)
         segment.add(full_block(rng, step=rng.randint(*steps)))
         segment.add(*mixed_blocks(rng, 1500, steps))
         segments.append(segment)
 
-    # s2: final choices won by one unit; slot 0 always holds the least cost
-    ties = Segment(model.Config(threshold=24, bit_cost=4, dist_shift=12), small_cost_tables(rng, 8))
-    for slot in range(1, model.SURVIVORS):
+    # s2: final choices won by one unit, by every slot from 1 to the last;
+    # slot 0 always holds the least cost
+    ties = Segment(model.Config(threshold=24, bit_cost=4, dist_shift=12), small_cost_tables(rng, 8),
+                   survivors)
+    for slot in range(1, survivors):
         ties.add(final_tie_block(rng, ties, slot), final_tie_block(rng, ties, slot))
     segments.append(ties)
 
     # s3: T with bit 16 set, and survivors up to 2^17 below it that decide the result
-    edge = realistic_segment(rng)
+    edge = realistic_segment(rng, survivors)
     edge.config.threshold  = rng.randint(0x10000, 0x1FFFF)
     edge.config.dist_shift = 4
     for index in (12, 9, 15):
@@ -565,8 +573,8 @@ def run_thresholds(rng):
     return segments
 
 
-def run_classes(rng):
-    segment = realistic_segment(rng)
+def run_classes(rng, survivors):
+    segment = realistic_segment(rng, survivors)
     steps = typical_range(segment)
     n = 0
     for tx_class in range(3):
@@ -581,19 +589,19 @@ def run_classes(rng):
 
 
 def run_mix(positions):
-    def run(rng):
-        segment = realistic_segment(rng)
+    def run(rng, survivors):
+        segment = realistic_segment(rng, survivors)
         segment.add(*mixed_blocks(rng, positions, typical_range(segment)))
         return [segment]
     return run
 
 
-def run_reset(rng):
-    first = realistic_segment(rng)
+def run_reset(rng, survivors):
+    first = realistic_segment(rng, survivors)
     steps = typical_range(first)
     first.add(full_block(rng, step=rng.randint(*steps)))
     first.add(*mixed_blocks(rng, 800, steps))
-    second = Segment(first.config, first.tables)
+    second = Segment(first.config, first.tables, survivors)
     second.add(*mixed_blocks(rng, 600, steps))
     second.add(full_block(rng, step=rng.randint(*steps)))
     return [first, second]
@@ -671,13 +679,19 @@ def write_folder(folder, files):
         model.write_hex(folder / name, values, digits)
 
 
-def generate(names, root):
+def set_folder(root, survivors):
+    return root if survivors == model.SURVIVORS else root / f"s{survivors}"
+
+
+def generate(names, root, survivors):
     report = []
     for name in names:
         seed, build = RUNS[name]
-        segments = build(random.Random(seed))
+        segments = build(random.Random(seed), survivors)
         for n, segment in enumerate(segments):
-            folder = root / name if len(segments) == 1 else root / name / f"s{n}"
+            folder = set_folder(root, survivors) / name
+            if len(segments) > 1:
+                folder = folder / f"s{n}"
             files, stats = segment_files(segment)
             write_folder(folder, files)
             report.append((folder.relative_to(root), stats))
@@ -698,19 +712,24 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the bench vector folders")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--check", action="store_true", help="compare with the stored folders")
+    parser.add_argument("--survivors", type=int, choices=SURVIVOR_SETS, action="append",
+                        help="survivor count of the set (default: every set)")
     args = parser.parse_args(argv)
+    counts = args.survivors or list(SURVIVOR_SETS)
 
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:
-            generate(args.runs, pathlib.Path(scratch))
+            for survivors in counts:
+                generate(args.runs, pathlib.Path(scratch), survivors)
             differences = compare(HERE, pathlib.Path(scratch))
         for relative in differences:
             print(f"stale: {relative}", file=sys.stderr)
         return 1 if differences else 0
 
-    for folder, stats in generate(args.runs, HERE):
-        print(f"{str(folder):20} {stats['blocks']:5} blocks {stats['positions']:6} positions "
-              f"{stats['in']:6} in {stats['out']:6} out {stats['fallback']:6} fallback steps")
+    for survivors in counts:
+        for folder, stats in generate(args.runs, HERE, survivors):
+            print(f"{str(folder):20} {stats['blocks']:5} blocks {stats['positions']:6} positions "
+                  f"{stats['in']:6} in {stats['out']:6} out {stats['fallback']:6} fallback steps")
     return 0
 
 
