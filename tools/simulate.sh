@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 top=$1
 files=$2
+shift 2
 
 # Path delays and timing checks of the kit's cell models are off, since the
 # checks judge logic only. Files without a timescale take the bench's.
-exec poppy sim -f "$files" --top "$top" -nospecify --timescale 1ns/1ps
+# Further arguments are the level's defines.
+exec poppy sim -f "$files" --top "$top" -nospecify --timescale 1ns/1ps "$@"

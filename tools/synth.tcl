@@ -97,7 +97,24 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # SLVT is held to a quarter of the instances. At the default leakage price
 # (0.04) synthesis made 28% of the cells SLVT; at 0.15 it made 11%, with the
 # same estimated slack and 2% fewer cells.
-set_layout_estimate -figures {leak_price 0.15}
+set figures {leak_price 0.15}
+
+# A level on the updated kit sees the update's wires: 12% more capacitance
+# on M2 to M5, where most signals run, over the 0.152 fF/um that the LEF
+# gives
+if {$::env(LEVEL_KIT) eq "updated"} {
+    lappend figures wire_capacitance 0.170
+}
+
+# A level may also see the constraints' derate, and aim short of the period
+# by a margin in ps
+if {[info exists ::env(LEVEL_SYNTH_DERATE)] && $::env(LEVEL_SYNTH_DERATE) ne ""} {
+    lappend figures derate $::env(LEVEL_SYNTH_DERATE)
+}
+if {[info exists ::env(LEVEL_SYNTH_MARGIN)] && $::env(LEVEL_SYNTH_MARGIN) ne ""} {
+    lappend figures aim [expr {1.0 - $::env(LEVEL_SYNTH_MARGIN) / 1250.0}]
+}
+set_layout_estimate -figures $figures
 
 # The inner stages guide the equivalence check and leave the netlist as it
 # is. Without them eqcheck had no answer on the scan netlist after 6.5

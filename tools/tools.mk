@@ -14,8 +14,11 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
 # Cells, registers and area of a synthesis: $(call synthesis_summary,report folder)
 synthesis_summary = grep -E "^(cells|registers|area) " $(1)/synth_results.txt
 
-# Place and route, and checks on its databases: $(call pnr,script,log)
-pnr = laypnr -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+# Place and route, and checks on its databases: $(call pnr,script,log). A
+# level with LEVEL_REPAIR = high gets the repair settings of
+# tools/repair_high.tcl in its placement, clock tree and routing stages.
+REPAIR_SETTINGS = $(if $(filter high,$(LEVEL_REPAIR)),tools/repair_high.tcl)
+pnr = REPAIR_SETTINGS=$(REPAIR_SETTINGS) laypnr -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 # GDS from a DEF with the kit's cells: $(call stream,script,DEF,GDS,log)
 PYTHON_EXE ?= python3
@@ -29,9 +32,10 @@ extract_rc = openroad -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 # Pictures from a DEF: $(call view,script,log)
 view = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
-# Four-state simulation of a file list: $(call simulate,top,file list,log)
-simulate = tools/simulate.sh $(1) $(2) > $(3) 2>&1
+# Four-state simulation of a file list with the level's defines:
+# $(call simulate,top,file list,log)
+simulate = tools/simulate.sh $(1) $(2) $(addprefix -D,$(LEVEL_DEFINES)) > $(3) 2>&1
 
 # Equivalence of a scan-stitched netlist and the RTL, proved in a real
-# folder: $(call equivalence,folder,netlist,synthesis stages,RTL files)
-equivalence = tools/equivalence.sh $(1) $(2) $(3) $(FLOW_THREADS) $(4)
+# folder, with the level's defines: $(call equivalence,folder,netlist,synthesis stages,RTL files)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(FLOW_THREADS) $(addprefix -D ,$(LEVEL_DEFINES)) $(4)
