@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Build, check and sign-off targets of rdoq
+# Makefile  Build, check and sign-off targets of every level
 # ----------------------------------------------------------------------------
 
 SHELL := /bin/bash
@@ -11,17 +11,25 @@ include flow/verify.mk
 include flow/eco.mk
 include flow/handoff.mk
 
-SIGNOFF_CONFIG = signoff/rdoq.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_DIR    = build/signoff
 
-.PHONY: test model-test vectors-check bench signoff-ci signoff
+.PHONY: test test-rdoq test-s8 model-test vectors-check bench signoff-ci signoff-ci-s8 signoff
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The test command of the README and of CI
-test: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop early check-views-cases eco-check-cases
+# The test command of the README and of CI: both levels side by side
+test:
+	@$(MAKE) --no-print-directory -j 2 test-rdoq test-s8
+
+test-rdoq: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop early check-views-cases eco-check-cases
+
+# rdoq_s8 in CI: its lock, design and bench checks, the flow to the stitched
+# first placement with the layout targets, and the early sign-off on it
+test-s8:
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 signoff-ci-s8 ci-flow early
 
 model-test:
 	python3 -m pytest -q model/
@@ -34,6 +42,9 @@ bench:
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_DIR)/ci
+
+signoff-ci-s8:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_DIR)/ci_$(LEVEL)
 
 # ============================================================================
 # Sign-off
@@ -60,14 +71,16 @@ own-checks: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-final-pins                                  || failed="$$failed final-pins"; \
 	$(MAKE) --no-print-directory check-slvt-final                                  || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory clock-report                                      || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory whatif-route                                      || failed="$$failed whatif"; \
+	if [ $(LEVEL_KIT) = installed ]; then \
+	    $(MAKE) --no-print-directory whatif-route                                  || failed="$$failed whatif"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Everything from the sources to GDS, the late kit update's ECO and the
-# hand-off views of both, the project's own checks, then the sign-off
-# command on both layouts. Every part runs even when an earlier one fails.
-# The release is make signoff SIGNOFF_FLAGS=--release.
+# Every level from the sources to GDS, the late kit update's ECO, the
+# hand-off views of all three, the project's own checks, then the sign-off
+# command on each. Every part runs even when an earlier one fails. The
+# release is make signoff SIGNOFF_FLAGS=--release, with no LEVEL given.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD_DIR)/signoff.failed
 
@@ -76,12 +89,18 @@ SIGNOFF_FAILED  = $(BUILD_DIR)/signoff.failed
 # command too
 signoff: $(FINAL_GDS) eco
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory handoff handoff-eco         || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory check-views check-views-eco || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory own-checks                  || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory eco-check                   || touch $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) \
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 gds            || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory handoff handoff-eco          || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 handoff        || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-views check-views-eco  || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 check-views    || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory own-checks                   || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 own-checks     || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco-check                    || touch $(SIGNOFF_FAILED)
+	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) \
 	    || touch $(SIGNOFF_FAILED)
 	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) \
+	    || touch $(SIGNOFF_FAILED)
+	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) \
 	    || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a part failed, see above"; exit 1; fi

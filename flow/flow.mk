@@ -40,9 +40,9 @@ KIT_UPDATE_DIR = $(BUILD_DIR)/kit_update
 BANNED_CELLS   = $(KIT_UPDATE_DIR)/banned_cells.txt
 
 export BLOCK_DIR FUNC_SDC KIT_UPDATE_DIR BANNED_CELLS
-export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE
+export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE LEVEL_SYNTH_DERATE LEVEL_SYNTH_MARGIN
 
-.PHONY: synth floorplan pdn scan place cts route final gds clock-report ci-flow check-constraints check-layout check-place check-slvt pictures early flow-clean
+.PHONY: synth floorplan pdn scan place cts route final gds clock-report ci-flow check-constraints check-layout check-place check-slvt gate pictures early flow-clean
 
 # ============================================================================
 # Stages
@@ -88,7 +88,7 @@ endef
 
 # Every stage reads the level's settings and the kit update's files, which
 # an updated-kit level takes as its own
-LEVEL_INPUTS = $(LEVEL_FILE) $(BANNED_CELLS)
+LEVEL_INPUTS = $(LEVEL_FILE) $(BANNED_CELLS) $(REPAIR_SETTINGS)
 
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLVT_WIDE_CELLS) $(LEVEL_INPUTS)))
 $(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_TABLE) $(FLOW_LIBRARIES) $(FUNC_SDC) $(LEVEL_INPUTS)))
@@ -182,15 +182,18 @@ check-constraints: $(SCAN_DB)
 	$(call run_check,check_constraints,LAYOUT=$(SCAN_DB) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=1,constraints_func)
 	$(call run_check,check_constraints,LAYOUT=$(SCAN_DB) SDC=$(SHIFT_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=0,constraints_shift)
 
-check-layout: $(SCAN_DB) check-layout-cases
+# A level on the updated kit holds no cell that the update bans
+LEVEL_CHECKS = $(if $(filter updated,$(LEVEL_KIT)),banned)
+
+check-layout: $(SCAN_DB) $(if $(filter rdoq,$(LEVEL)),check-layout-cases)
 	@python3 scripts/pin_order.py doc --table $(PIN_TABLE) --out $(PIN_DOC) --level $(LEVEL) --check
-	$(call run_check,check_layout,LAYOUT=$(FLOORPLAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="floorplan outline macros pins layers",layout_floorplan)
-	$(call run_check,check_layout,LAYOUT=$(SCAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan",layout_scan)
+	$(call run_check,check_layout,LAYOUT=$(FLOORPLAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="floorplan outline macros pins layers $(LEVEL_CHECKS)",layout_floorplan)
+	$(call run_check,check_layout,LAYOUT=$(SCAN_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan $(LEVEL_CHECKS)",layout_scan)
 
 # The placed layout: legal cells on the grid, and the same targets
 check-place: $(PLACE_DB)
 	$(call run_check,check_constraints,LAYOUT=$(PLACE_DB) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR) ENDPOINTS=1 LEGAL=1,place_constraints)
-	$(call run_check,check_layout,LAYOUT=$(PLACE_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan",place_layout)
+	$(call run_check,check_layout,LAYOUT=$(PLACE_DB) PIN_TABLE=$(PIN_TABLE) CHECKS="outline macros pins layers scan $(LEVEL_CHECKS)",place_layout)
 
 # ============================================================================
 # Frozen outline and pin order
@@ -204,12 +207,13 @@ CASE_DIR    = $(CHECK_DIR)/layout_cases
 # Outline and pins of a final DEF against the table: the flow's own by
 # default, or any other given as PIN_LAYOUT, such as an ECO's
 check-final-pins: $(filter $(FINAL_DB),$(PIN_LAYOUT:.def=.odb))
-	$(call run_check,check_layout,LAYOUT=$(PIN_LAYOUT) PIN_TABLE=$(PIN_TABLE) CHECKS="outline pins",pins_$(notdir $(basename $(PIN_LAYOUT))))
+	$(call run_check,check_layout,LAYOUT=$(PIN_LAYOUT) PIN_TABLE=$(PIN_TABLE) CHECKS="outline pins $(LEVEL_CHECKS)",pins_$(notdir $(basename $(PIN_LAYOUT))))
 
 # Bad inputs in tests/cases/layout. A case edits a copy of the floorplan's
 # DEF, or of the table when its name ends in _table. Its "# expect RUN:"
 # lines name each run that must fail (check, floorplan or doc) and a pattern
-# of the message it must fail with.
+# of the message it must fail with. A "# checks:" line names the checks of
+# the check run, outline and pins by default. The cases edit rdoq's files.
 check-layout-cases: $(FLOORPLAN_DB)
 	@$(call make_folder,$(CASE_DIR)/block)
 	@ln -sfn "$$(readlink -m $(BLOCK_DIR)/synth)" $(CASE_DIR)/block/synth
@@ -229,7 +233,8 @@ check-layout-cases: $(FLOORPLAN_DB)
 	        [ -n "$$run" ] || continue; \
 	        log=$(CASE_DIR)/$$name.$$run.log; \
 	        case $$run in \
-	            check)     LAYOUT=$$layout PIN_TABLE=$$table CHECKS="outline pins" $(call pnr,scripts/check_layout.tcl,$$log) ;; \
+	            check)     checks=$$(sed -n 's/^# checks: //p' $$case); \
+	                       LAYOUT=$$layout PIN_TABLE=$$table CHECKS="$${checks:-outline pins}" $(call pnr,scripts/check_layout.tcl,$$log) ;; \
 	            floorplan) BLOCK_DIR=$(CASE_DIR)/block PIN_TABLE=$$table $(call pnr,flow/floorplan.tcl,$$log) ;; \
 	            doc)       python3 scripts/pin_order.py doc --table $$table --out $(CASE_DIR)/$$name.rst > $$log 2>&1 ;; \
 	            *)         echo "no run $$run" > $$log; false ;; \
@@ -242,6 +247,21 @@ check-layout-cases: $(FLOORPLAN_DB)
 	    done <<< "$$runs"; \
 	done; \
 	[ $$missed = 0 ] && echo "CHECK PASS: every layout case failed as expected" || { echo "CHECK FAIL: layout cases missed"; exit 1; }
+
+# Timing gate before an outline is frozen: the survivor loop and the rate
+# path of each table column on the placed layout, with placement estimates
+# and after a trial global route. Both run, and the target fails if either
+# misses.
+GATE_DIR = $(BLOCK_DIR)/gate
+
+gate: $(PLACE_DB) scripts/gate_timing.tcl
+	@$(call make_folder,$(GATE_DIR))
+	@failed=0; \
+	for wires in placement global_route; do \
+	    LAYOUT=$(PLACE_DB) REPORT_DIR=$(GATE_DIR) WIRES=$$wires $(call pnr,scripts/gate_timing.tcl,$(GATE_DIR)/gate_$$wires.log) || failed=1; \
+	    grep -E "^(group|loop|rate_|all|GATE)|^gate_timing:" $(GATE_DIR)/gate_$$wires.log || tail -5 $(GATE_DIR)/gate_$$wires.log; \
+	done; \
+	[ $$failed = 0 ]
 
 check-slvt: $(PLACE_DB)
 	$(call run_check,slvt_share,LAYOUT=$(PLACE_DB),slvt_place)

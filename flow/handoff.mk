@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.mk  Hand-off views of the baseline and the ECO
+# handoff.mk  Hand-off views of a level and the ECO
 # ----------------------------------------------------------------------------
 
 HANDOFF_DIR       = $(BLOCK_DIR)/handoff
@@ -9,8 +9,17 @@ HANDOFF_NAMES     = rdoq.gds rdoq.lef rdoq.v rdoq_pg.v rdoq_slow.lib rdoq_fast.l
                     rdoq_SS.spef rdoq_TT.spef rdoq_FF.spef rdoq_func.sdc rdoq_shift.sdc
 HANDOFF_VIEWS     = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 HANDOFF_ECO_VIEWS = $(addprefix $(HANDOFF_ECO_DIR)/,$(HANDOFF_NAMES))
-HANDOFF_KIT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_ECO_RULES = $(KIT_UPDATE_DIR)/rcx_patterns_update.rules
+HANDOFF_ECO_RC    = $(KIT_UPDATE_DIR)/setRC_update.tcl
+
+# The level's own kit: as installed, or updated
+ifeq ($(LEVEL_KIT),updated)
+HANDOFF_RULES = $(HANDOFF_ECO_RULES)
+HANDOFF_RC    = $(HANDOFF_ECO_RC)
+else
+HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RC    = $(PLATFORM_DIR)/setRC.tcl
+endif
 HANDOFF_CASES     = tests/cases/views
 
 .PHONY: handoff handoff-eco check-views check-views-eco check-views-cases
@@ -71,10 +80,9 @@ $(1)/rdoq.gds: $(3)
 	cp $$< $$@
 endef
 
-# The baseline with the kit as installed, the ECO with the update's
-# capacitance
-$(eval $(call handoff_views,$(HANDOFF_DIR),$(FINAL_DB),$(FINAL_GDS),$(HANDOFF_KIT_RULES),$(PLATFORM_DIR)/setRC.tcl,views,$(BLOCK_DIR)/final/rdoq_final.def))
-$(eval $(call handoff_views,$(HANDOFF_ECO_DIR),$(ECO_DB),$(ECO_GDS),$(HANDOFF_ECO_RULES),$(KIT_UPDATE_DIR)/setRC_update.tcl,views_eco,$(ECO_DEF)))
+# The level with its own kit, the ECO with the update's capacitance
+$(eval $(call handoff_views,$(HANDOFF_DIR),$(FINAL_DB),$(FINAL_GDS),$(HANDOFF_RULES),$(HANDOFF_RC),views,$(BLOCK_DIR)/final/rdoq_final.def))
+$(eval $(call handoff_views,$(HANDOFF_ECO_DIR),$(ECO_DB),$(ECO_GDS),$(HANDOFF_ECO_RULES),$(HANDOFF_ECO_RC),views_eco,$(ECO_DEF)))
 
 # ============================================================================
 # View checks
@@ -82,7 +90,7 @@ $(eval $(call handoff_views,$(HANDOFF_ECO_DIR),$(ECO_DB),$(ECO_GDS),$(HANDOFF_EC
 
 check-views: $(HANDOFF_VIEWS) scripts/check_views.py
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --def $(BLOCK_DIR)/final/rdoq_final.def \
-	    --config signoff/rdoq.toml
+	    --config signoff/$(LEVEL).toml
 
 check-views-eco: $(HANDOFF_ECO_VIEWS) scripts/check_views.py
 	python3 scripts/check_views.py --views $(HANDOFF_ECO_DIR) --def $(ECO_DEF) \

@@ -12,5 +12,14 @@ LEVEL_KIT = updated
 # while this is empty; on trial until the timing gate is met
 DIE_SIZE = 473.148 119.880
 
+# Synthesis sees the 5% derate of the constraints. Without it the first
+# layout at eight survivors missed by 83 ps at placement, on adders that
+# synthesis had left as carry chains (runs/r14_gate_s8.rst).
+LEVEL_SYNTH_DERATE = 0.05
+
+# Repair at placement, clock tree and routing with more rounds, closing the
+# ends within reach; the first repair had given up at -115 ps
+LEVEL_REPAIR = high
+
 PIN_TABLE = flow/pin_order_s8.csv
 PIN_DOC   = doc/pin_order_s8.rst

@@ -13,6 +13,7 @@ file mkdir $stage_dir
 read_db $block_dir/cts/rdoq_cts.odb
 set clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+level_repair_settings
 
 # Room for the kit update at every legalization
 source [file join [file dirname [info script]] padding.tcl]

@@ -373,6 +373,36 @@ proc check_pins {} {
 }
 
 # ============================================================================
+# Cells that the kit update bans
+# ============================================================================
+
+# For a level built on the updated kit, from the list that the build writes
+proc check_banned {} {
+    set handle [open $::env(BANNED_CELLS)]
+    set banned {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        dict set banned [lindex $line 0] 0
+    }
+    close $handle
+    if {![dict size $banned]} {
+        error "no banned cells in $::env(BANNED_CELLS)"
+    }
+    set count 0
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $banned $master]} {
+            dict incr banned $master
+            incr count
+        }
+    }
+    set worst [lrange [lsort -stride 2 -index 1 -integer -decreasing $banned] 0 5]
+    result banned [expr {$count == 0}] \
+        [expr {$count ? "$count instances of banned cells, such as [dict keys [dict filter $worst value {[1-9]*}]]" \
+                      : "no instance of the [dict size $banned] banned cells"}]
+}
+
+# ============================================================================
 # Routing layers
 # ============================================================================
 
@@ -560,7 +590,7 @@ if {[catch {load $layout} message]} {
 } else {
     puts "layout: $layout"
     foreach check $::env(CHECKS) {
-        if {$check ni {floorplan outline macros pins layers scan}} {
+        if {$check ni {floorplan outline macros pins layers scan banned}} {
             result $check 0 "no such check"
         } elseif {[catch {check_$check} message]} {
             result $check 0 "cannot run: $message"
