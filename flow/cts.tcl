@@ -12,7 +12,6 @@ file mkdir $stage_dir
 
 read_db $block_dir/place/rdoq_place.odb
 read_sdc $::env(FUNC_SDC)
-level_repair_settings
 
 # Room for the kit update at every legalization
 source [file join [file dirname [info script]] padding.tcl]

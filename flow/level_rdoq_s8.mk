@@ -8,8 +8,8 @@ LEVEL_DEFINES = RDOQ_SURVIVORS=8
 # from the first synthesis and has no ECO
 LEVEL_KIT = updated
 
-# The 4:1 die at 48% of the first synthesis, which the floorplan gives
-# while this is empty; on trial until the timing gate is met
+# Frozen with the pins: the 4:1 die at 48% of the first synthesis, which
+# the floorplan gives while this is empty (56,721 um2)
 DIE_SIZE = 473.148 119.880
 
 # Synthesis sees the 5% derate of the constraints. Without it the first
@@ -17,9 +17,20 @@ DIE_SIZE = 473.148 119.880
 # synthesis had left as carry chains (runs/r14_gate_s8.rst).
 LEVEL_SYNTH_DERATE = 0.05
 
-# Repair at placement, clock tree and routing with more rounds, closing the
-# ends within reach; the first repair had given up at -115 ps
+# Placement repair with more rounds, closing the ends within reach; the
+# first repair had given up at -115 ps. The clock tree and routing stages
+# keep the usual repair, since with these settings they swapped about 7,000
+# more cells to SLVT (27.4% of the instances).
 LEVEL_REPAIR = high
+
+# At eight survivors the survivor core outgrows its band and spread under
+# the table columns at a density of 0.6; at 0.72 it packs closer to the
+# band and the loop gains 22 ps at placement (runs/r14_gate_s8.rst)
+PLACE_DENSITY = 0.72
+
+# Slack beyond the routing stage's setup margin goes back for leakage, on
+# every path that has it, to hold SLVT under a quarter of the instances
+RECOVER_POWER = 100
 
 PIN_TABLE = flow/pin_order_s8.csv
 PIN_DOC   = doc/pin_order_s8.rst

@@ -90,8 +90,8 @@ if {$::env(LEVEL_KIT) eq "updated"} {
     set_dont_use $banned_cells
 }
 
-# Repair settings that a level asks for, kept by the tool layer; called once
-# a stage has its design
+# Repair settings that a level asks for, kept by the tool layer; called by
+# the placement stage once it has its design
 proc level_repair_settings {} {
     if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
         uplevel #0 [list source $::env(REPAIR_SETTINGS)]

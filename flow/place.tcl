@@ -24,9 +24,10 @@ source [file join [file dirname [info script]] padding.tcl]
 # SLVT, over the limit of 25%.
 set_opt_config -keep_sizing_vt 1
 
-# The logic fills about a third of the free rows; a density of 0.6 keeps each
-# unit compact between its macros without crowding the exchange wiring
-global_placement -timing_driven -density 0.6
+# The logic fills about a third of the free rows. The level sets the
+# density (PLACE_DENSITY): 0.6 keeps each unit compact between its macros
+# without crowding the exchange wiring at six survivors.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # ============================================================================
 # Port buffers

@@ -13,7 +13,6 @@ file mkdir $stage_dir
 read_db $block_dir/cts/rdoq_cts.odb
 set clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-level_repair_settings
 
 # Room for the kit update at every legalization
 source [file join [file dirname [info script]] padding.tcl]
@@ -59,6 +58,14 @@ set hold_margin  15
 # of the scan_en tree read 0.327 ns in sign-off's extraction, against 0.32
 repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
+
+# A level whose setup repair here leaves it over the SLVT share gives the
+# slack beyond the margin back, for leakage first (RECOVER_POWER, percent of
+# the paths with slack). At eight survivors the repair from -89 ps on global
+# routes swapped about 7,000 cells to SLVT, 25.9% of the instances.
+if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
+    repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $setup_margin
+}
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
 
 # Timing repair moves cells, which stretched scan_en leaves up to 95 um
