@@ -16,7 +16,7 @@ synthesis_summary = grep -E "^(cells|registers|area) " $(1)/synth_results.txt
 
 # Place and route, and checks on its databases: $(call pnr,script,log). A
 # level with LEVEL_REPAIR = high gets the repair settings of
-# tools/repair_high.tcl in its placement, clock tree and routing stages.
+# tools/repair_high.tcl in its placement stage.
 REPAIR_SETTINGS = $(if $(filter high,$(LEVEL_REPAIR)),tools/repair_high.tcl)
 pnr = REPAIR_SETTINGS=$(REPAIR_SETTINGS) laypnr -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
