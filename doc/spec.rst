@@ -38,7 +38,7 @@ Block sizes                 width and height 4, 8, 16 or 32
 Transform classes           two-dimensional, horizontal, vertical
 Plane types                 luma, chroma
 Throughput                  e + 2 core cycles a block (e, initial end of block)
-Latency, 32x32 block        2,082 core cycles measured, limit 2,100 (section 7)
+Latency, 32x32 block        2,082 core cycles in R13, limit 2,100 (section 7)
 Coefficient input           128-bit valid/ready, four positions a beat
 Level output                64-bit valid/ready, four levels a beat
 Control                     AHB-Lite slave, 32-bit words
@@ -563,8 +563,9 @@ freed two, which costs 5 to 10 cycles. This is the only case in which a block
 takes more than e + 2 cycles with the output ready. A stream of full blocks
 then takes 1,031 to 1,036 cycles a block, at most 1.010 cycles for each cycle
 of e + 2, against the limit of 1.02. A long run of blocks with e = 0 can also
-stall the trellis one cycle a block while the reader is behind. The workload
-run measured 33,135 cycles for 33,117 cycles of e + 2, which is 1.0005.
+stall the trellis one cycle a block while the reader is behind. In run R13
+(``runs/r13_bench_s8.rst``) the workload run measured 33,135 cycles for 33,117
+cycles of e + 2, which is 1.0005, at ``SURVIVORS`` = 6 and at 8.
 
 The worst latency, from the last coefficient beat in to the last level beat
 out with the output ready, is that of a full 32x32 block behind another full
@@ -594,11 +595,14 @@ The testbench's workload run prints ``FIGURE workload_cycles`` (first input
 beat to last output beat) and ``FIGURE workload_positions`` (the sum of e + 2
 over its blocks). Every run holding a 32x32 block prints
 ``FIGURE latency_32x32_cycles``, its worst latency as defined above. The
-latency run measures 1,558 cycles, because the testbench paces its input and
-the block being walked takes beats at most every other cycle, so the last beat
-of the block behind arrives later than in the case above. A run of the input,
-ring and traceback with the input at full rate, made outside the committed
-testbench, measured 2,082 cycles.
+latency run drives the case above. It sends six full 32x32 blocks back to
+back, each walked over all 1,024 positions and with its chosen end of block at
+1,024, then a 4x4 block and one more full block, with ``coef_valid`` and
+``lvl_ready`` held high throughout. In run R13 the full blocks from the third
+to the sixth each took 2,082 cycles from the last coefficient beat in to the
+last level beat out, at ``SURVIVORS`` = 6 and at 8, which is 7 cycles above
+the estimate of the table and 18 under the limit. Full blocks followed each
+other every 1,035 cycles.
 
 
 8. Clocks and timing
