@@ -8,7 +8,8 @@ Dazaifu-RDOQ design review
 
 The architecture was reviewed before any design work, and again after its first
 fixes. Findings R1 to R15 come from the first review and R16 to R21 from the
-second. R22 comes from the closure review of the signed-off baseline. The table
+second. R22 comes from the closure review of the signed-off baseline, and D1
+to D4 from the review of the eight-survivor derivative ``rdoq_s8``. The table
 below gives each failing case, its severity, the fix now in the specification
 and the test or run that covers it. Bench runs are named by their folder in
 ``tests/cases/``.
@@ -193,3 +194,43 @@ and the test or run that covers it. Bench runs are named by their folder in
        second edge from each raw reset's fall.
      - reset_ahb on a single-slave and a shared bus, from zero, all-ones and
        random starts, reset_fab, reset_core
+   * - D1
+     - The survivor loop at eight survivors may not close on the updated kit.
+       The only earlier layout at eight kept +6.5 ps after a trial global
+       route with wide SLVT gates, the update's capacitance costs 12 to 23 ps,
+       and the survivor band shrinks from 96 to 64.5 um while the exchange
+       grows by a third.
+     - Serious
+     - A timing gate before the outline freezes: 60 ps at placement and 0 ps
+       after a trial global route for the loop and each table column's rate
+       path, with the loop's stages measured. Three attempts missed it
+       (best: loop +31.2 ps and -15.0 ps), so it stands open with its cause,
+       and the level closes with real clocks.
+     - ``make gate LEVEL=rdoq_s8`` (R14), sign-off of ``rdoq_s8`` (R15, R16)
+   * - D2
+     - The plan's latency of 2,061 cycles left out the ring wait and counted
+       10 pipeline cycles where the specification counts 15, so the margin
+       to 2,100 is about 18 cycles, not 39.
+     - Minor
+     - The specification derives about 2,075 cycles and the latency run
+       measures the worst case; a stage added to the traceback or output
+       path must stay within that margin.
+     - latency at both levels (R13)
+   * - D3
+     - The released floorplan script held ``rdoq``'s frozen die, in which
+       the survivor band at eight is 19.7 um against its 30 um floor, so it
+       stopped.
+     - Minor
+     - The outline and the pin table are inputs of each level
+       (``flow/level_*.mk``); a level without an outline gets the 4:1 die of
+       its starting utilization and stops. ``rdoq`` keeps its frozen values.
+     - rebuild of ``rdoq`` with byte-equal synthesis, floorplan and final
+       DEF, outline and pin check, ``rdoq_eco``'s frozen check (R15, R16)
+   * - D4
+     - The latency run paced its input, so the figure judged against the
+       limit of 2,100 cycles (1,558) was not the worst case, and the 2,082
+       cycles of the specification came from no committed run.
+     - Serious
+     - The latency run drives a full 32x32 block behind a full block at the
+       full input rate and prints its latency, at every level.
+     - latency at both levels, the latency goal of each sign-off (R13, R16)

@@ -30,10 +30,12 @@ The main characteristics are listed below.
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Kit                         ASAP7, 16 SRAM macros at ``SURVIVORS`` = 6
+Levels                      ``rdoq`` (``SURVIVORS`` = 6, 16 SRAM macros) and
+                            ``rdoq_s8`` (``SURVIVORS`` = 8, 20 SRAM macros)
+Kit                         ASAP7; ``rdoq_s8`` on the late update only
 Core clock                  ``core_clk``, 800 MHz
 Fabric clock                ``fab_clk``, 400 MHz, asynchronous to the core
-Survivors                   ``SURVIVORS``, 6 as built, 6 to 10 legal
+Survivors                   ``SURVIVORS``, 6 or 8 as built, 6 to 10 legal
 Block sizes                 width and height 4, 8, 16 or 32
 Transform classes           two-dimensional, horizontal, vertical
 Plane types                 luma, chroma
@@ -43,7 +45,8 @@ Coefficient input           128-bit valid/ready, four positions a beat
 Level output                64-bit valid/ready, four levels a beat
 Control                     AHB-Lite slave, 32-bit words
 Size                        54,475 cells after synthesis (R09), core
-                            426.222 x 106.650 um
+                            426.222 x 106.650 um; at eight 76,011 cells
+                            (R15), core 470.988 x 117.720 um
 ==========================  ===================================================
 
 The requirements planned eight survivors and 20 macros. Synthesis at 6, 7, 8
@@ -54,6 +57,16 @@ at 6 to 55,153 cells, and the RTL as signed off in R09
 (``runs/r09_closure.rst``) synthesizes to 54,475 cells with 6,034 registers.
 Throughput does not depend on the survivor count. Ports, beat formats and
 registers are specified in ``doc/interface.rst``.
+
+The derivative ``rdoq_s8`` is the same module at the planned count of eight
+survivors, with the same ports, clocks, modes, budgets and targets. A level
+selects its count with the define ``RDOQ_SURVIVORS`` (8 in ``design_s8.json``
+and ``flow/level_rdoq_s8.mk``), which sets the default of the parameter
+``SURVIVORS``; without it the default is 6, and ``rdoq`` synthesizes to the
+same netlist byte for byte as released. The testbench overrides no
+parameter and reads its vectors for eight from ``tests/cases/s8/``.
+``rdoq_s8`` is built on the late kit update from its first synthesis
+(section 10) and has no ECO.
 
 
 2. Operation
@@ -687,6 +700,29 @@ candidates would need five stages of about 250 ps and cannot fit, which is why
 the least cost is found by all pairs. The margin is held for the late kit
 update (section 10).
 
+At eight survivors on the updated kit the budget is restated from the stages
+measured on the placed layout of ``rdoq_s8`` (``runs/r14_gate_s8.rst``,
+worst loop path, derate included, against 1,212 ps). The flag of a nonzero
+level selects each candidate's rate ahead of the compare and fans out to 60
+multiplexers a slot, and the selection of up to eight of 24 candidates is the
+longest stage. On placement estimates the loop keeps +31.2 ps, against the
+60 ps that the timing gate asks for. After a trial global route with ideal
+clocks it misses by 15.0 ps. The routed layout closes with its clock tree
+(R15), which is why the level was frozen with the gate open.
+
+======================================  ===========
+Stage, eight survivors                  Measured
+======================================  ===========
+Clock to output                         51 ps
+Flag fan-out and rate select            104 ps
+Carry-save sum and threshold compare    362 ps
+Selection and its fan-out               458 ps
+Exchange multiplexer and wire           176 ps
+Setup                                   30 ps
+Total                                   1,181 ps
+Margin against 1,212 ps                 31 ps
+======================================  ===========
+
 
 9. Floorplan
 ============
@@ -774,6 +810,34 @@ enters on the west edge and is carried along the strip by a trunk on the upper
 signal layers to the local tree of each region.
 
 
+9.4 Floorplan of rdoq_s8
+------------------------
+
+The outline and the pin table are inputs of the floorplan for each level
+(``DIE_SIZE`` and ``PIN_TABLE`` in ``flow/level_*.mk``), and ``rdoq`` keeps its
+frozen values. A level without an outline gets the 4:1 core of the starting
+utilization, and the floorplan stops there. The first synthesis of
+``rdoq_s8`` held 9,719.5 um2 of cells and 16,902.1 um2 of macros, so the core
+at 48% is 470.988 x 117.720 um and the die 473.148 x 119.880 um (56,721 um2).
+That outline and its pins were frozen after the timing gate of section 8.3.
+The netlist that was signed off fills 48.34% of the core.
+
+The macros stand as at six survivors, in the order of the data flow: the AHB
+band and the coefficient pair at the west end, four table columns on each
+side of the survivor band (slots 0 to 3 west, 4 to 7 east, in pairs facing
+a shared channel), and the traceback pair flush with the east edge. The
+survivor band is 64.5 um wide, against 96.4 um at six, and global placement
+runs at a density of 0.72 so that the survivor core stays close to it
+(``runs/r14_gate_s8.rst``).
+
+The pin table ``flow/pin_order_s8.csv`` is generated from ``rdoq``'s by
+``scripts/pin_order.py derive`` and keeps every pin's edge, layer and order.
+North and west pins keep their offsets, over the coefficient buffers and the
+west band. South pins follow the traceback macros east by the growth of the
+width, 44.928 um, a whole number of tracks of M5 and M7. The table is given
+in ``doc/pin_order_s8.rst``.
+
+
 10. Late kit update and margin policy
 =====================================
 
@@ -804,6 +868,14 @@ fails. The baseline's margin covers this. SLVT takes 4.2% of the instances at
 placement in that what-if and 8.8% on the final layout of R09, against the
 limit of 25%, and is used only where slack needs it.
 
+``rdoq_s8`` is built on the updated kit from its first synthesis, so it has no
+what-if and no ECO. Every banned cell is dont_use in synthesis and in every
+repair of the layout, the flow's wire values and extraction rules are the
+update's, and the layout check fails on any banned instance. Synthesis also
+sees the constraints' 5% derate and the update's wire capacitance. The
+routing stage gives the slack beyond its setup margin back for leakage,
+which holds SLVT at 20.8% (R15).
+
 
 11. Test, clock gating and resets
 =================================
@@ -829,6 +901,17 @@ Total     16                      6,014
 The core chains have room for 7,500 flops, a margin of about 22%. At
 ``SURVIVORS`` = 10 synthesis counts 7,439 registers in all
 (``runs/r02_survivors.rst``), which still fit.
+
+At eight survivors (``rdoq_s8``, R15) the chains are balanced by count as well
+as ordered by location, as listed below.
+
+========  ======  ==============  =====
+Clock     Chains  Flops a chain   Flops
+========  ======  ==============  =====
+core_clk  15      440 or 441      6,601
+fab_clk   1       171             171
+Total     16                      6,772
+========  ======  ==============  =====
 
 11.2 Clock gating
 -----------------

@@ -36,6 +36,13 @@ not give.
    R11   release 1.0, ECO                sign-off     +47.6   0       +13.0  0         0    8939   r11_release
    R12   edges s2 added, baseline        sign-off     +54.7   0       +5.9   0         0    8891   r12_post_release
    R12   edges s2 added, ECO             sign-off     +47.6   0       +13.0  0         0    8939   r12_post_release
+   R13   latency run, S = 6              bench        -       -       -      -         -    -      r13_bench_s8
+   R13   vectors at S = 8                bench        -       -       -      -         -    -      r13_bench_s8
+   R14   S = 8 first placement           placement    -82.8   -14.9k  -      -         -    -      r14_gate_s8
+   R14   attempt 1, synthesis derate     groute       -27.9   -       -      0         -    -      r14_gate_s8
+   R14   attempt 2, both-rate compare    groute       -116.7  -       -      0         -    -      r14_gate_s8
+   R14   attempt 3, density 0.72         placement    +0.6    0       -      -         -    -      r14_gate_s8
+   R14   attempt 3, density 0.72         groute       -15.0   -       -      0         -    -      r14_gate_s8
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
@@ -43,3 +50,8 @@ R04's route figures come from trial copies of the working tree; the
 R08's figures come from ``signoff run --only slack,electrical`` on a trial
 rebuild of R06's netlist with the flow's changes, before the scan_en tree
 repair of R09, and its electrical check failed there (``r08_added_cells``).
+
+R13 ran the testbench only. R14's figures are those of ``make gate`` on the
+placed layouts of ``rdoq_s8``: placement estimates, and a trial global route
+of the placed cells with ideal clocks; attempts 2 and 3 were built from
+trial copies of the working tree before their settings were committed.
