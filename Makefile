@@ -77,30 +77,61 @@ own-checks: $(FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# The layouts of both levels side by side, each stage on the flow's threads,
+# after the kit files that both read
+.PHONY: layouts layout-rdoq layout-s8
+
+layouts: layout-rdoq layout-s8
+
+layout-rdoq layout-s8: $(BANNED_CELLS) $(SLVT_WIDE_CELLS)
+
+layout-rdoq:
+	@$(MAKE) --no-print-directory gds eco
+
+layout-s8:
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 gds
+
+# Hand-off views, their checks and the project's own checks of each level;
+# every part runs even when an earlier one fails
+.PHONY: checks-rdoq checks-s8
+
+checks-rdoq:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff handoff-eco         || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory check-views check-views-eco || failed="$$failed views"; \
+	$(MAKE) --no-print-directory own-checks                  || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-check                   || failed="$$failed eco-check"; \
+	if [ -n "$$failed" ]; then echo "rdoq checks failed:$$failed"; exit 1; fi
+
+checks-s8:
+	@failed=""; \
+	$(MAKE) --no-print-directory LEVEL=rdoq_s8 handoff     || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory LEVEL=rdoq_s8 check-views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory LEVEL=rdoq_s8 own-checks  || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "rdoq_s8 checks failed:$$failed"; exit 1; fi
+
 # Every level from the sources to GDS, the late kit update's ECO, the
 # hand-off views of all three, the project's own checks, then the sign-off
-# command on each. Every part runs even when an earlier one fails. The
-# release is make signoff SIGNOFF_FLAGS=--release, with no LEVEL given.
+# command on each: rdoq_s8's beside rdoq's and then rdoq_eco's, which keeps
+# two at a time in memory. Every part runs even when an earlier one fails.
+# The release is make signoff SIGNOFF_FLAGS=--release, with no LEVEL given.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD_DIR)/signoff.failed
 
 # Each part is a line of its own, with a marker file for the verdict: make -n
 # runs every line that holds $(MAKE), and would otherwise start the sign-off
 # command too
-signoff: $(FINAL_GDS) eco
+signoff:
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 gds            || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory handoff handoff-eco          || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 handoff        || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory check-views check-views-eco  || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 check-views    || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory own-checks                   || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 own-checks     || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory eco-check                    || touch $(SIGNOFF_FAILED)
-	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) \
-	    || touch $(SIGNOFF_FAILED)
-	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) \
-	    || touch $(SIGNOFF_FAILED)
-	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) \
-	    || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 2 layouts                 || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k -j 2 checks-rdoq checks-s8 || touch $(SIGNOFF_FAILED)
+	@$(call make_folder,$(SIGNOFF_DIR))
+	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) -j 8 \
+	    > $(SIGNOFF_DIR)/rdoq_s8.log 2>&1 || touch $(SIGNOFF_FAILED) & \
+	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) -j 7 \
+	    || touch $(SIGNOFF_FAILED); \
+	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) -j 7 \
+	    || touch $(SIGNOFF_FAILED); \
+	wait; \
+	cat $(SIGNOFF_DIR)/rdoq_s8.log
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a part failed, see above"; exit 1; fi

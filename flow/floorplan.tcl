@@ -236,12 +236,20 @@ place_north $east [expr {$core_ux - [width_of $east]}] R0
 # north macros moved up to 28 um in legalization and cost 100 ps
 set margin [expr {round($halo * $dbu)}]
 set die    [$block getDieArea]
+
+# The core grid's straps stop 0.52 um short of a macro's halo, so the two
+# rows beneath a macro's south halo reach no strap over the macro's width
+# and draw their supply along 0.018 um rails. A level may leave them out
+# (SOUTH_KEEPOUT_ROWS), blocked here and without rows below; at eight
+# survivors a clock buffer there dropped VSS by 2.54%.
+set south_rows [expr {[info exists ::env(SOUTH_KEEPOUT_ROWS)] && $::env(SOUTH_KEEPOUT_ROWS) ne "" ? $::env(SOUTH_KEEPOUT_ROWS) : 0}]
+set south_margin [expr {$margin + round($south_rows * $row_height * $dbu)}]
 foreach inst [concat $coefficient_macros $traceback_macros $base_tables $range_tables] {
     $inst setPlacementStatus FIRM
-    $inst setHalo $margin $margin $margin $margin 0
+    $inst setHalo $margin $south_margin $margin $south_margin 0
     set box [$inst getBBox]
     odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
+        [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $south_margin, [$die yMin])}] \
         [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]
 }
 
@@ -257,6 +265,13 @@ tapcell \
     -halo_width_x   $halo \
     -halo_width_y   $halo \
     -row_min_width  14
+
+# The rows are cut by each macro's halo, taller in y by the rows beneath the
+# south halo (the macros stand flush with the north edge of the core, so
+# only those go); the grid then keeps its straps to the halo itself
+foreach inst [concat $coefficient_macros $traceback_macros $base_tables $range_tables] {
+    $inst setHalo $margin $margin $margin $margin 0
+}
 
 # ============================================================================
 # Pins

@@ -40,7 +40,7 @@ KIT_UPDATE_DIR = $(BUILD_DIR)/kit_update
 BANNED_CELLS   = $(KIT_UPDATE_DIR)/banned_cells.txt
 
 export BLOCK_DIR FUNC_SDC KIT_UPDATE_DIR BANNED_CELLS
-export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE LEVEL_SYNTH_DERATE LEVEL_SYNTH_MARGIN PLACE_DENSITY RECOVER_POWER
+export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE LEVEL_SYNTH_DERATE LEVEL_SYNTH_MARGIN PLACE_DENSITY RECOVER_POWER SOUTH_KEEPOUT_ROWS
 
 .PHONY: synth floorplan pdn scan place cts route final gds clock-report ci-flow check-constraints check-layout check-place check-slvt gate pictures early flow-clean
 

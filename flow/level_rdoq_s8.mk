@@ -32,5 +32,9 @@ PLACE_DENSITY = 0.72
 # every path that has it, to hold SLVT under a quarter of the instances
 RECOVER_POWER = 100
 
+# Rows kept empty beneath each macro's south halo, whose rails reach no
+# strap of the core grid; in R15 a clock buffer there dropped VSS by 2.54%
+SOUTH_KEEPOUT_ROWS = 2
+
 PIN_TABLE = flow/pin_order_s8.csv
 PIN_DOC   = doc/pin_order_s8.rst
