@@ -31,6 +31,7 @@ counts.hex but belong to no block.
 """
 
 import argparse
+import copy
 import math
 import pathlib
 import random
@@ -386,6 +387,81 @@ def extreme_block(rng, wcode, hcode, tx_class, plane, e, level_choices, step, dc
     return model.Block(header, coefs, initial, padding)
 
 
+def split_distance(block, segment):
+    """How far the block is from a split step, where two of candidates 14 to
+    17 and two of 18 to 21 survive, candidate 22 survives, at most three of 0
+    to 13 do, and the chosen path runs through the slot of candidate 22 or of
+    the survivor before it. A split off the chosen path counts 1, each
+    survivor too many or too few 2; 0 when some step is a split step."""
+    tables, config = segment.tables, segment.config
+    slots   = model.initial_slots(segment.survivors)
+    best    = 0
+    records = [None] * block.header.end
+    splits  = {}
+    for p in range(block.header.end - 1, -1, -1):
+        candidates = model.evaluate(block, tables, config, p, slots)
+        values  = [model.candidate_value(slots[c.slot].s, best, c.rate, c.dist) for c in candidates]
+        valid   = [c.valid for c in candidates]
+        survive = [valid[i] and values[i] < config.threshold for i in range(len(candidates))]
+        least   = model.least_cost(values, valid)
+
+        if any(survive):
+            earlier = sum(survive[:14])
+            splits[p] = (earlier, 2 * abs(sum(survive[14:18]) - 2) + 2 * abs(sum(survive[18:22]) - 2)
+                         + 4 * (not survive[22]) + 2 * max(0, earlier - 3))
+
+        mask = survive if any(survive) else valid
+        chosen = model.fill_slots(mask, least, len(slots))
+        records[p] = [0 if i is None else i for i in chosen]
+        slots = [model.Slot() if i is None else
+                 model.child_slot(slots[candidates[i].slot], candidates[i], values[i], p,
+                                  block.initial[p])
+                 for i in chosen]
+        best = values[least]
+
+    # chosen path from the final slot
+    slot, _ = model.final_step(slots, *end_costs(block, tables))
+    distance = 100
+    for p, codes in enumerate(records):
+        if p in splits:
+            earlier, apart = splits[p]
+            if apart == 0 and slot not in (4 + earlier, 5 + earlier):
+                apart = 1
+            distance = min(distance, apart)
+        slot = codes[slot] // 3
+    return distance
+
+
+def moved_block(rng, block):
+    """The block with one or two positions given another level and coefficient."""
+    block = copy.deepcopy(block)
+    for _ in range(rng.randint(1, 2)):
+        p = rng.randrange(block.header.end)
+        magnitude = rng.choice([0, 1, 2, 2, 3, 3, 4, 5])
+        sign = rng.choice([1, -1])
+        block.coefs[p]   = sign * max(0, round(block.step(p) * (magnitude + rng.uniform(-1.5, 0.5))))
+        block.initial[p] = sign * magnitude
+    return block
+
+
+def split_block(rng, segment, wcode, hcode, tx_class, steps):
+    """A small block with a split step as split_distance defines it, found by
+    moving levels while the distance does not grow."""
+    area = (4 << wcode) * (4 << hcode)
+    for _ in range(50):
+        block = make_block(rng, wcode, hcode, tx_class, rng.randint(0, 1),
+                           e=rng.randint(8, min(area, 24)), step=rng.randint(*steps))
+        distance = split_distance(block, segment)
+        for _ in range(5000):
+            if distance == 0:
+                return block
+            trial = moved_block(rng, block)
+            trial_distance = split_distance(trial, segment)
+            if trial_distance <= distance:
+                block, distance = trial, trial_distance
+    raise RuntimeError("no block splits the survivors around candidate 22")
+
+
 def run_edges(rng, survivors):
     # s0: DIST_SHIFT 0, ends of block 0..4, limits of every header field
     first = realistic_segment(rng, survivors, typical_step=1)
@@ -435,7 +511,21 @@ def run_edges(rng, survivors):
     steps = typical_range(third)
     for below, above in ((1 << 17, 0), (0, 1 << 17)) * 4:
         third.add(compare_edge_block(rng, third, 12, below, above, steps))
-    return [first, second, third]
+    segments = [first, second, third]
+
+    # s3, from eight survivors: steps where two of candidates 14 to 17 and two
+    # of 18 to 21 survive with candidate 22, on the chosen path. Only there
+    # does the slot select count four marks before candidate 22 from two in
+    # each half of its third merge level; the other vectors never give it.
+    # Costs up to 4,095 in every table word let the slots' contexts differ.
+    if 3 * survivors > 22:
+        split = Segment(model.Config(threshold=rng.randint(6000, 12000), bit_cost=rng.randint(0, 1024),
+                                     dist_shift=rng.randint(4, 8)),
+                        small_cost_tables(rng, 4095), survivors)
+        for wcode, hcode, tx_class in ((0, 0, 0), (1, 1, 0)):
+            split.add(split_block(rng, split, wcode, hcode, tx_class, (64, 400)))
+        segments.append(split)
+    return segments
 
 
 def small_cost_tables(rng, top):
