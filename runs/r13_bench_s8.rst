@@ -140,8 +140,9 @@ The verdict lines of step 4 are these.
 4. Survivors
 ============
 
-Three mutants survive at rdoq_s8 and one at rdoq. None is answered by a new
-test. They are listed below.
+Three mutants survived at rdoq_s8 in step 3 and one at rdoq in step 4. A
+later test answers mutant 0 at rdoq_s8, as the last paragraphs of this
+section describe, and none answers the others. They are listed below.
 
 Control mutant 93, at both levels, is the known one. It inverts ``~hold`` in
 ``u_access.hold_fall`` (``rtl/rdoq_core_access.v``, line 205), so that the
@@ -161,18 +162,88 @@ bit 1). The carry bit is therefore always 0 and the mutant changes nothing;
 the proof of the sign-off command did not settle it within its time. This
 holds for every slot and choice, and rests on this reasoning, not on a proof.
 
-Mutant 0 at rdoq_s8 is a weakness of the bench. It drops one AND term of
-the thermometer merge in level 3 of the survivor selection
+Mutant 0 at rdoq_s8 was a weakness of the bench in step 3. It drops one AND
+term of the thermometer merge in level 3 of the survivor selection
 (``rtl/rdoq_slot_select.v``, line 26). Tracing the mutated netlist points to
 the term that makes a count of four from two marks in each half at node 22,
 which counts the marks before candidate 22 (slot 7, choice 1) among
-candidates 14 to 21. Under the mutant, candidate 22 takes the slot of the
-survivor before it whenever exactly two of candidates 14 to 17 and two of 18
-to 21 survive. The stored vectors never give this split at node 22. A trial
-segment of 107 blocks that gives it, but not on the path that the block
-chooses, did not catch the mutant. A search over about 400,000 random blocks
-at eight survivors found none that puts the split on the chosen path. No
-test was added for it, and the mutant stays a survivor within the bar.
+candidates 14 to 21. Under the mutant, candidate 22 is picked into the slot
+of the survivor before it whenever exactly two of candidates 14 to 17 and two
+of 18 to 21 survive, so that this slot takes both candidates at once and the
+next one stays empty. This changes a slot only when at most three of
+candidates 0 to 13 survive, since the count before candidate 22 otherwise
+reaches seven and candidate 22 takes no slot in either case. The vectors of
+commit a9a3566 never give this split at node 22. A trial segment of 107
+blocks that gives it, but not on the path that the block chooses, did not
+catch the mutant, and a search over about 400,000 random blocks at eight
+survivors found none that puts the split on the chosen path. In 10,000
+further random blocks at eight survivors, all 674 steps with the split had
+four or more survivors among candidates 0 to 13.
+
+Commit ddef6b3 adds segment s3 to the edges run of the eight-survivor set
+(``tests/cases/s8/edges/s3``). The set for six survivors is unchanged, as it
+has no candidate 22. The segment's tables hold costs of up to 4,095 in every
+word, so that the slots' contexts give widely different rates. The generator
+finds each of its two blocks, one 4x4 and one 8x8, by changing the levels of
+one or two positions at a time while the block comes no further from a split
+step. A split step has the split above with candidate 22 surviving, at most
+three survivors among candidates 0 to 13, and the chosen path through the
+slot of candidate 22 or of the survivor before it. Run under mutant 0 from
+the build of step 3, the edges run reports another end of block, rate and
+distortion for the first block and another rate and distortion for the
+second, and fails.
+
+The runs below were made with the vectors and generator of commit ddef6b3,
+four threads each, one at a time, with RTL and bench unchanged. Each ends
+SIGNOFF PARTIAL. ``python3 tests/cases/generate.py --check`` (19 folders for
+six survivors, 20 for eight) and the model tests (50 passed) also passed.
+
+=====  ==========================  ========================  ==============
+Step   Configuration               Checks (``--only``)       Result
+=====  ==========================  ========================  ==============
+5      ``signoff/rdoq_s8.toml``    lock, design, bench       3 passed
+6      ``signoff/rdoq_s8.toml``    coverage, mutants         2 passed
+7      ``signoff/rdoq.toml``       design, bench             2 passed
+=====  ==========================  ========================  ==============
+
+Steps 5 and 7 pass all twelve runs with the figures of section 2. The
+simulated runs take 4.6 s together at rdoq_s8 and 3.2 s at rdoq by the
+reports, within the bench's 40 s. Their verdict lines are these.
+
+.. code-block:: text
+
+   signoff 1.6d: rdoq_s8 (block, asap7); logs in /var/cache/rdoq-work/mutant0/bench
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 33 s
+   PASS  bench        16 of 16 items passed, 296 s
+   figures: bench_workload_cycles=33135 bench_workload_positions=33117 bench_latency_32x32_cycles=920
+
+   signoff 1.6d: rdoq (block, asap7); logs in /var/cache/rdoq-work/mutant0/bench6
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  bench        16 of 16 items passed, 323 s
+   figures: bench_workload_cycles=33135 bench_workload_positions=33117 bench_latency_32x32_cycles=920
+
+The figures of step 6 are listed below.
+
+==================  ============
+Figure              rdoq_s8
+==================  ============
+Lines covered       99.7%
+Branches covered    99.4%
+Mutants, all        29 of 30
+Mutants, control    19 of 20
+==================  ============
+
+The verdict lines of step 6 are these. Mutant 0 is caught by the edges run,
+and mutants 2 and 93 survive as above.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 625 s
+   PASS  mutants      2 of 2 items passed, 938 s
+           note: survivor 2 (all): rtl/rdoq_carry_save.v:18: bit 17 of 'a[WIDTH-2:0] & b[WIDTH-2:0]' stuck at 0 in 'assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0])', in the logic of u_trellis.g_slot[7].u_slot.u_rate.g_choice[0].u_second.majority (Yosys's $or, pin A, bit 17 of 19)
+           note: control: set aside by rule, without proof, and redrawn: 90. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 93 (control): rtl/rdoq_core_access.v:205: '~hold' inverted, in the logic of u_access.hold_fall
 
 5. Not run
 ==========
