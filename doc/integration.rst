@@ -17,7 +17,9 @@ layout, run R10 (``runs/r10_eco.rst``), extracted with the update's
 capacitance. Both have the same outline, pins and abstract (section 10).
 Every figure below names the run it comes from. The ports, their protocols
 and the registers are given in ``doc/interface.rst``, and the function in
-``doc/spec.rst``.
+``doc/spec.rst``. The derivative ``rdoq_s8``, with eight survivors and 20
+SRAMs on the updated kit, is a third database with the same ports and is
+described in section 13.
 
 
 2. Outline and abutment
@@ -423,3 +425,100 @@ The known weaknesses of the views are listed below.
 * The baseline keeps +5.9 ps of hold at FF inside the block (R09, from
   ``scan_in[15]`` into the fabric chain) and the ECO +13.0 ps (R10), small
   margins for a top whose flat timing differs from the block's own.
+
+
+13. Derivative rdoq_s8
+======================
+
+13.1 Differences
+----------------
+
+``rdoq_s8`` is the same module ``rdoq`` built with eight survivors, the count
+that the requirements plan, as its own hardened block. Its ports, port names,
+clocks, modes, budgets, throughput and latency are those of ``rdoq``, so a
+top can take either. It is built on the late kit update from its first
+synthesis, so its one database already has the update's bans and
+capacitance, and there is no ECO. The differences are listed below, from
+the release runs R11 and R16.
+
+=================================  ========================  ========================
+Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R16)
+=================================  ========================  ========================
+Survivors, SRAMs                   6, 16                     8, 20
+Kit                                as installed, then ECO    updated from the start
+Synthesized cells, registers       54,475, 6,034             75,991, 6,792
+Placed cells, no taps or fill      65,255                    95,572
+Die                                428.382 x 108.810 um      473.148 x 119.880 um
+Setup at SS, hold at FF            +54.7 ps, +5.9 ps         +46.9 ps, +13.7 ps
+Hold on input ports at FF          +5.9 ps                   +38.9 ps
+SLVT share                         8.8%                      17.2%
+Extraction                         kit's rules               update's rules
+Hand-off views                     ``build/rdoq/handoff/``   ``build/rdoq_s8/handoff/``
+=================================  ========================  ========================
+
+The view files keep the names of section 11 (``rdoq.lef``, ``rdoq_slow.lib``
+and so on), since the module is ``rdoq`` in both, and lie in the level's own
+folder. A top that instantiates both must take them from their folders and
+give each its own cell name.
+
+13.2 Outline and pins
+---------------------
+
+The die is 473.148 x 119.880 um (56,721 um2) with the core 1.08 um inside
+every edge, on the same rows and sites as ``rdoq``. It was sized at the
+starting utilization of 48% of its first synthesis and frozen with its pins.
+The pins keep the edges, layers and order of ``rdoq``'s table. North and west
+pins keep their offsets; south pins lie 44.928 um further east, under the
+traceback macros, which stand flush with the longer east end. The table is
+``flow/pin_order_s8.csv``, generated from ``flow/pin_order.csv``, and is
+given in ``doc/pin_order_s8.rst``.
+
+13.3 Power
+----------
+
+The grid is that of section 3 over the larger die. The supply pins are the
+M9 straps, 43 of ``VDD`` and 44 of ``VSS``, 1.6 um wide from y = 1.071 to
+118.809 um, ``VDD`` centred at x = 465.480 - 10.8k um (k = 0 to 42) and
+``VSS`` at x = 470.880 - 10.8k um (k = 0 to 43). The SRAMs add 86 mW by the
+specification's power per instance (8 x 4 + 8 x 3 + 2 x 6 + 2 x 9), against
+72 mW at six survivors; with the 45.8 mW that their Liberty views give at
+the workload, the SRAMs draw 131.8 mW. The figures of the sign-off on the
+bench's workload at the typical corner are listed below (R16); the worst
+rail is ``VSS``, and ``VDD`` drops 1.04%.
+
+=============================  ===========
+Figure                         ``rdoq_s8``
+=============================  ===========
+Power at the workload          152.6 mW
+of it, SRAMs                   131.8 mW
+Static drop, worst rail        1.22%
+=============================  ===========
+
+13.4 Clocks
+-----------
+
+The register clock arrival of ``rdoq_s8`` is given below, from the clock
+report on its final layout (R16), late arrival with the 5% derate. Its
+SRAM clock pins arrive between 446.1 and 545.4 ps at SS and between 273.6
+and 339.3 ps at FF. The mean arrival that the port budgets count from is
+460.3 ps at SS and 292.5 ps at FF for ``core_clk``, and 138.5 and 80.0 ps for
+``fab_clk`` (``rdoq_slow_arrival.txt``, ``rdoq_fast_arrival.txt``).
+
+==========  ======  ===============  ======  =========
+Clock       Corner  Least / most     Mean    Skew
+==========  ======  ===============  ======  =========
+core_clk    SS      471.3 / 507.7    487.9   36.4 ps
+core_clk    FF      293.4 / 321.2    306.0   27.8 ps
+fab_clk     SS      146.9 / 149.7    148.5   2.8 ps
+fab_clk     FF      84.1 / 87.7      85.3    3.6 ps
+==========  ======  ===============  ======  =========
+
+13.5 Test
+---------
+
+The 6,772 scan flops stand on 16 chains: 15 of ``core_clk`` with 440 or 441
+flops each, balanced by count and ordered by place, and one of ``fab_clk``
+with 171. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
+in ``rdoq``, ``scan_in[15]`` and ``scan_out[15]`` the fabric chain. The shift
+simulation passed through every chain of the final netlist in both clocks
+and each alone (R16).

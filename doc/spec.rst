@@ -874,7 +874,7 @@ repair of the layout, the flow's wire values and extraction rules are the
 update's, and the layout check fails on any banned instance. Synthesis also
 sees the constraints' 5% derate and the update's wire capacitance. The
 routing stage gives the slack beyond its setup margin back for leakage,
-which holds SLVT at 20.8% (R15).
+which holds SLVT at 17.2% on the signed-off layout (R16).
 
 
 11. Test, clock gating and resets

@@ -43,6 +43,9 @@ not give.
    R14   attempt 2, both-rate compare    groute       -116.7  -       -      0         -    -      r14_gate_s8
    R14   attempt 3, density 0.72         placement    +0.6    0       -      -         -    -      r14_gate_s8
    R14   attempt 3, density 0.72         groute       -15.0   -       -      0         -    -      r14_gate_s8
+   R15   S = 8 whole flow, SLVT 27.4%    route        +52.9   0       +14.1  0         -    -      r15_s8_closure
+   R15   S = 8 recover power, IR 2.54%   sign-off     +35.3   0       +14.0  0         0    -      r15_s8_closure
+   R15   S = 8 south rows left out       route        +21.7   0       +14.6  0         -    -      r15_s8_closure
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
