@@ -20,6 +20,7 @@ rdoq_eco,bench_latency_32x32_cycles,920
 rdoq_eco,bench_workload_cycles,33135
 rdoq_eco,bench_workload_positions,33117
 rdoq_eco,cell_area_um2,8939.09
+rdoq_eco,cells_changed,115
 rdoq_eco,core_area_um2,45456.6
 rdoq_eco,die_area_um2,46612.2
 rdoq_eco,excepted_endpoints,754
@@ -33,3 +34,16 @@ rdoq_eco,synth_cells,54475
 rdoq_eco,timed_endpoints,27840
 rdoq_eco,wire_length_um,628480
 rdoq_eco,workload_cycles_per_position,1.00054
+rdoq_s8,bench_latency_32x32_cycles,920
+rdoq_s8,bench_workload_cycles,33135
+rdoq_s8,bench_workload_positions,33117
+rdoq_s8,cell_area_um2,12400.2
+rdoq_s8,core_area_um2,55444.7
+rdoq_s8,die_area_um2,56721
+rdoq_s8,hold_slack_ns,0.013706
+rdoq_s8,period_ns,1.25
+rdoq_s8,power_mw,152.553
+rdoq_s8,setup_slack_ns,0.046923
+rdoq_s8,synth_cells,75991
+rdoq_s8,wire_length_um,948043
+rdoq_s8,workload_cycles_per_position,1.00054

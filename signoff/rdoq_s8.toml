@@ -4,6 +4,11 @@
 include = "signoff/rdoq_s8.limits.toml"
 design  = "design_s8.json"
 
+# The constraint audit of each mode runs on one thread, and at eight
+# survivors (76,000 cells) it had not ended after the default hour in R16's
+# record run: every tool's time-out is tripled
+patience = 3
+
 # Build folder; a trial layout elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build"
