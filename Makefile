@@ -112,8 +112,9 @@ checks-s8:
 
 # Every level from the sources to GDS, the late kit update's ECO, the
 # hand-off views of all three, the project's own checks, then the sign-off
-# command on each: rdoq_s8's beside rdoq's and then rdoq_eco's, which keeps
-# two at a time in memory. Every part runs even when an earlier one fails.
+# command on each, one after another: a sign-off of rdoq_s8 holds up to
+# 40 GB while its timing runs, and beside that of rdoq it ran out of this
+# machine's 47 GB. Every part runs even when an earlier one fails.
 # The release is make signoff SIGNOFF_FLAGS=--release, with no LEVEL given.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD_DIR)/signoff.failed
@@ -126,12 +127,10 @@ signoff:
 	@$(MAKE) --no-print-directory -j 2 layouts                 || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -k -j 2 checks-rdoq checks-s8 || touch $(SIGNOFF_FAILED)
 	@$(call make_folder,$(SIGNOFF_DIR))
+	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) -j 8 \
+	    || touch $(SIGNOFF_FAILED)
+	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) -j 8 \
+	    || touch $(SIGNOFF_FAILED)
 	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) -j 8 \
-	    > $(SIGNOFF_DIR)/rdoq_s8.log 2>&1 || touch $(SIGNOFF_FAILED) & \
-	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) -j 7 \
-	    || touch $(SIGNOFF_FAILED); \
-	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) -j 7 \
-	    || touch $(SIGNOFF_FAILED); \
-	wait; \
-	cat $(SIGNOFF_DIR)/rdoq_s8.log
+	    || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a part failed, see above"; exit 1; fi
