@@ -8,7 +8,7 @@ R16 Release 1.1 run
 
 The release run started from a clean clone of commit a912fc4 with an empty
 build folder (a link to a new folder under ``/var/cache``) and ran one
-command, ``make signoff SIGNOFF_FLAGS=--release``, which took {MINUTES}
+command, ``make signoff SIGNOFF_FLAGS=--release``, which took 232
 minutes. It built the layouts of ``rdoq`` (with the late kit update's ECO)
 and of ``rdoq_s8`` side by side, then the hand-off views of the three
 databases with their view checks, the project's own checks of each level and
@@ -24,9 +24,9 @@ sign-offs of ``rdoq_s8`` and ``rdoq`` side by side while a third run of the
 sign-off command on ``rdoq_s8`` (its constraint audit, below) was going.
 The machine's 47 GB ran out and the kernel stopped both release sign-offs;
 that start was abandoned, and ``make signoff`` now runs the sign-offs one
-after another. One sign-off of ``rdoq_s8`` alone holds up to about 40 GB
-while its six timing sessions run (about 5.3 GB each, and 7 GB in the
-command itself).
+after another. In R16 the machine's memory in use peaked at 31.4 GB during
+the sign-off of ``rdoq_s8`` alone (a sample every 30 s), with its six timing
+sessions at about 5.3 GB each and 7 GB in the command itself.
 
 Every recorded figure of ``rdoq`` and ``rdoq_eco`` lay within the record
 check's bounds of ``runs/signoff.csv``, which holds R11's figures for both;
@@ -142,7 +142,56 @@ The verdict lines of ``rdoq_eco`` are these.
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS rdoq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The sign-off of ``rdoq_s8`` had not ended when this record was written.
+The verdict lines of ``rdoq_s8`` are these.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 64 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  grid         7 of 7 items passed, 112 s
+   PASS  crossings    9 of 9 items passed, 210 s
+   PASS  lvs          7 of 7 items passed, 432 s
+   PASS  equiv        6 of 6 items passed, 576 s
+   PASS  bench        16 of 16 items passed, 1614 s
+   PASS  coverage     3 of 3 items passed, 1684 s
+   PASS  macros       19 of 19 items passed, 1842 s
+   PASS  power        4 of 4 items passed, 1913 s
+   PASS  electrical   13 of 13 items passed, 2228 s
+   PASS  parasitics   3 of 3 items passed, 2234 s
+   PASS  slack        42 of 42 items passed, 2236 s
+   PASS  corners      14 of 14 items passed, 2236 s
+   PASS  rtl          7 of 7 items passed, 2245 s
+   PASS  routing      6 of 6 items passed, 2317 s
+   PASS  gatesim      24 of 24 items passed, 2522 s
+   PASS  ir           2 of 2 items passed, 2562 s
+   PASS  drc          3 of 3 items passed, 2869 s
+   PASS  mutants      2 of 2 items passed, 2956 s
+   PASS  constrained  19 of 19 items passed, 8278 s
+   PASS  clocks       16 of 16 items passed, 8278 s
+   PASS  exceptions   3 of 3 items passed, 8279 s
+   PASS  sdc          23 of 23 items passed, 8279 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       14 of 15 items passed, 0 s
+   SIGNOFF FAIL rdoq_s8 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off of ``rdoq_s8`` ended with **SIGNOFF FAIL** on one check only,
+``record``: 14 of its 15 items passed, and the item ``listed`` failed
+because the four figures of the constraint audit (``timed_endpoints``
+31,578, ``exceptions`` 26, ``excepted_endpoints`` 754, ``max_delays_ns``
+1.25) are not in ``runs/signoff.csv``. Every other figure was within the
+record's bounds, and the 28 other checks passed, the constraint audit among
+them (its four checks ended after 8,279 s, under the tripled time-out).
+``rdoq_s8`` is therefore not signed off in release 1.1. A run of the four
+audit checks with ``--record`` on this layout would write the four figures;
+it takes about 100 minutes and was not run after R16.
 
 2. Own checks
 =============
@@ -185,20 +234,20 @@ sign-off's report.
    ==================================  ======================  ======================  ======================
    Figure                              rdoq                    rdoq_eco                rdoq_s8
    ==================================  ======================  ======================  ======================
-   setup slack, func SS                +54.7 ps                +47.6 ps                -
-   hold slack, FF                      +5.9 ps                 +12.9 ps                -
-   synthesized cells                   54,475                  54,475                  -
-   placed cells, no taps or fill       65,255                  65,370                  -
-   cell area                           8,891 um2               8,939 um2               -
-   die area                            46,612 um2              46,612 um2              -
-   power at the workload               123.2 mW                123.6 mW                -
-   of it, SRAMs                        108.7 mW                108.7 mW                -
-   static drop                         1.20%                   1.20%                   -
-   workload cycles per position        1.0005                  1.0005                  -
-   32x32 latency, worst run            2,082 cycles            2,082 cycles            -
-   lines, branches covered             99.7%, 99.4%            99.7%, 99.4%            -
-   mutants, all and control            100.0%, 95.0%           100.0%, 95.0%           -
-   timed endpoints                     27,840                  27,840                  -
+   setup slack, func SS                +54.7 ps                +47.6 ps                +46.9 ps
+   hold slack, FF                      +5.9 ps                 +12.9 ps                +13.7 ps
+   synthesized cells                   54,475                  54,475                  75,991
+   placed cells, no taps or fill       65,255                  65,370                  95,572
+   cell area                           8,891 um2               8,939 um2               12,400 um2
+   die area                            46,612 um2              46,612 um2              56,721 um2
+   power at the workload               123.2 mW                123.6 mW                152.6 mW
+   of it, SRAMs                        108.7 mW                108.7 mW                131.8 mW
+   static drop                         1.20%                   1.20%                   1.22%
+   workload cycles per position        1.0005                  1.0005                  1.0005
+   32x32 latency, worst run            2,082 cycles            2,082 cycles            2,082 cycles
+   lines, branches covered             99.7%, 99.4%            99.7%, 99.4%            99.7%, 99.4%
+   mutants, all and control            100.0%, 95.0%           100.0%, 95.0%           96.7%, 95.0%
+   timed endpoints                     27,840                  27,840                  31,578
    ==================================  ======================  ======================  ======================
 
 

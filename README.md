@@ -14,8 +14,10 @@ the updated kit from its first synthesis.
 This is release 1.1 (tag `v1.1`): the sources of commit a912fc4, which
 the release run R16 judged, and the records and this README added on top.
 Release 1.0 (tag `v1.0`, commit 74edc9b) held `rdoq` and `rdoq_eco`, which
-1.1 keeps as released. The sign-off of `rdoq_s8` in R16 had not ended when this commit was
-made, so `rdoq_s8` is not signed off here.
+1.1 keeps as released. `rdoq_s8` passed every check of the release run
+but the record check, which found four of its figures missing from
+`runs/signoff.csv`, so **`rdoq_s8` is not signed off** in this release
+(see State).
 
 ![Layout of rdoq_s8](doc/rdoq_s8_layout.png)
 
@@ -28,16 +30,17 @@ clean checkout of commit a912fc4 with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release` built the three layouts and
 their views, ran the project's own checks and the ECO check, and ran
 `signoff run --release` on `signoff/rdoq.toml`, `signoff/rdoq_eco.toml` and
-`signoff/rdoq_s8.toml`, one after another. `rdoq` and `rdoq_eco` gave **SIGNOFF PASS** (29 and
-30 checks passed), with every recorded figure within the record check's
-bounds. The `rdoq_s8` column gives the figures of the whole sign-off run
-with `--record` on the same layout (its final DEF equal byte for byte), and
-the project's own checks of R16.
+`signoff/rdoq_s8.toml`, one after another, in 232 minutes. `rdoq` and
+`rdoq_eco` gave **SIGNOFF PASS** (29 and 30 checks passed), with every
+recorded figure within the record check's bounds; `rdoq_s8` gave
+**SIGNOFF FAIL** (28 passed, record failed). The `rdoq_s8` column gives
+R16's figures, equal to those of the earlier run with `--record` on the
+same layout (final DEF equal byte for byte).
 
-| Target | Limit | `rdoq` (R16) | `rdoq_eco` (R16) | `rdoq_s8` |
+| Target | Limit | `rdoq` (R16) | `rdoq_eco` (R16) | `rdoq_s8` (R16) |
 |---|---|---|---|---|
 | core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +46.9 ps |
-| Hold at FF | slack >= 0 | +5.9 ps | +13.0 ps | +13.7 ps |
+| Hold at FF | slack >= 0 | +5.9 ps | +12.9 ps | +13.7 ps |
 | fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +975 ps) | met (shift setup +967 ps) | met (shift setup +783 ps) |
 | Throughput | 1.02 cycles a position (e + 2 a block) | 1.0005 (33,135 cycles for 33,117 positions) | 1.0005 | 1.0005 (the same counts) |
 | 32x32 latency, last coefficient to last level, worst case | 2,100 cycles | 2,082 cycles (full block behind a full block at the full input rate) | 2,082 cycles | 2,082 cycles |
@@ -64,8 +67,9 @@ Closed in this release:
   `RDOQ_SURVIVORS` (`design_s8.json`, `flow/level_rdoq_s8.mk`), with its own
   vectors (`tests/cases/s8/`), outline, pin table (`flow/pin_order_s8.csv`),
   hand-off views and sign-off configuration. `rdoq` synthesizes to the same
-  netlist byte for byte, and its floorplan, final DEF and ECO DEF came out
-  equal to those of 1.0 in a rebuild with the new flow and in R16.
+  netlist byte for byte and gets the same floorplan DEF (commit 688673f),
+  and in R16 every recorded figure of `rdoq` and `rdoq_eco` is within the
+  record of R11.
 - The latency run drives the worst case, a full 32x32 block behind a full
   block at the full input rate: 2,082 cycles at both levels
   (`runs/r13_bench_s8.rst`), against 1,558 cycles from the paced run of 1.0.
@@ -87,6 +91,15 @@ Closed in this release:
 
 Still open:
 
+- `rdoq_s8` is not signed off: in R16 it passed 28 checks and failed the
+  record check, whose item `listed` found the constraint audit's four
+  figures (`timed_endpoints` 31,578, `exceptions` 26, `excepted_endpoints`
+  754, `max_delays_ns` 1.25) missing from `runs/signoff.csv`. The run with
+  `--record` that wrote its other 13 figures had stopped its audit at the
+  default one-hour time-out; the configuration now triples it, and in R16
+  the audit's checks ended 8,279 s into the run. A run of the checks `sdc`, `exceptions`,
+  `constrained`, `clocks` and `record` with `--record` on this layout would
+  write them (`runs/r16_release.rst`).
 - The timing gate of `rdoq_s8` was missed after three attempts: the survivor
   loop keeps +31.2 ps at placement against 60 and misses by 15.0 ps after a
   trial global route with ideal clocks (`runs/r14_gate_s8.rst`,
