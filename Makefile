@@ -14,7 +14,7 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_DIR    = build/signoff
 
-.PHONY: test test-rdoq test-s8 model-test vectors-check bench signoff-ci signoff-ci-s8 signoff
+.PHONY: test test-rdoq test-s8 model-test vectors-check bench signoff-ci signoff-ci-s8 signoff signoff-s8
 
 # ============================================================================
 # Continuous integration
@@ -134,3 +134,14 @@ signoff:
 	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) -j 8 \
 	    || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a part failed, see above"; exit 1; fi
+
+# rdoq_s8 alone, from its sources to the sign-off command, for a release of
+# that level whose rdoq and rdoq_eco stand as released
+signoff-s8:
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory layout-s8 || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory checks-s8 || touch $(SIGNOFF_FAILED)
+	@$(call make_folder,$(SIGNOFF_DIR))
+	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) -j 8 \
+	    || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff-s8: a part failed, see above"; exit 1; fi
