@@ -24,7 +24,7 @@ SIGNOFF_DIR    = build/signoff
 test:
 	@$(MAKE) --no-print-directory -j 2 test-rdoq test-s8
 
-test-rdoq: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop early check-views-cases eco-check-cases
+test-rdoq: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop level-code level-code-cases early check-views-cases eco-check-cases
 
 # rdoq_s8 in CI: its lock, design and bench checks, the flow to the stitched
 # first placement with the layout targets, and the early sign-off on it
@@ -67,6 +67,7 @@ own-checks: $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BLOCK_DIR)/final/rdoq_final.v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xprop                                             || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory level-code                                        || failed="$$failed level-code"; \
 	$(MAKE) --no-print-directory check-layout check-place                          || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory check-final-pins                                  || failed="$$failed final-pins"; \
 	$(MAKE) --no-print-directory check-slvt-final                                  || failed="$$failed slvt"; \

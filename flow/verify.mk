@@ -21,7 +21,7 @@ RTL_KIT_CELLS = $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(RTL_FI
 CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
 CELL_LIBERTY  = $(foreach family,$(CELL_FAMILIES),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_*VT_SS_nldm_*.lib*))
 
-.PHONY: scan-sim xprop equivalence
+.PHONY: scan-sim xprop equivalence level-code level-code-cases
 
 # The scan stage writes its netlist and chain report with its database
 $(STAGE_NETLIST) $(CHAIN_REPORT): $(SCAN_DB) ;
@@ -52,6 +52,45 @@ xprop: $(RTL_FILES) $(XPROP_BENCH)
 	        echo "xprop failed (exit $$status), see $(VERIFY_DIR)/xprop/xprop.log"; \
 	        exit 1; \
 	    fi
+
+# ============================================================================
+# Range of the level code
+# ============================================================================
+
+# Every level through rdoq_level_code: no quotient above 4, and none with
+# bits 2 and 1 set, on which a slot's rate adder relies (see the bench)
+LEVEL_CODE_RTL   = $(RTL_DIR)/rdoq_level_code.v
+LEVEL_CODE_BENCH = tests/level_code/rdoq_level_code_tb.sv
+LEVEL_CODE_DIR   = $(VERIFY_DIR)/level_code
+
+# $(call level_code_sim,RTL file,run name) succeeds only on the bench's PASS line
+level_code_sim = printf '%s\n' $(1) $(LEVEL_CODE_BENCH) > $(LEVEL_CODE_DIR)/$(2).f; \
+    $(call simulate,rdoq_level_code_tb,$(LEVEL_CODE_DIR)/$(2).f,$(LEVEL_CODE_DIR)/$(2).log); \
+    status=$$?; grep -E "^(FIGURE|ERROR|LEVEL_CODE)" $(LEVEL_CODE_DIR)/$(2).log | sed "s/^/  $(2): /"; \
+    [ $$status -eq 0 ] && grep -q "^LEVEL_CODE PASS" $(LEVEL_CODE_DIR)/$(2).log
+
+level-code: $(LEVEL_CODE_RTL) $(LEVEL_CODE_BENCH)
+	@$(call make_folder,$(LEVEL_CODE_DIR))
+	@if $(call level_code_sim,$(LEVEL_CODE_RTL),rtl); then \
+	    echo "level-code: PASS"; \
+	else \
+	    echo "level-code failed, see $(LEVEL_CODE_DIR)/rtl.log"; exit 1; \
+	fi
+
+# A bad input: the RTL with a quotient of 6 for eleven range steps must fail
+level-code-cases: $(LEVEL_CODE_RTL) $(LEVEL_CODE_BENCH)
+	@$(call make_folder,$(LEVEL_CODE_DIR))
+	@sed "s/{3'd3, 2'd2}/{3'd6, 2'd2}/" $(LEVEL_CODE_RTL) > $(LEVEL_CODE_DIR)/bad_quotient.v
+	@if cmp -s $(LEVEL_CODE_RTL) $(LEVEL_CODE_DIR)/bad_quotient.v; then \
+	    echo "level-code-cases: FAIL, the bad copy equals the RTL"; exit 1; \
+	fi
+	@if $(call level_code_sim,$(LEVEL_CODE_DIR)/bad_quotient.v,bad_quotient); then \
+	    echo "level-code-cases: FAIL, the bad quotient passed"; exit 1; \
+	elif grep -q "^LEVEL_CODE FAIL" $(LEVEL_CODE_DIR)/bad_quotient.log; then \
+	    echo "level-code-cases: PASS, the bad quotient is refused"; \
+	else \
+	    echo "level-code-cases: FAIL, the bad run gave no verdict"; exit 1; \
+	fi
 
 # ============================================================================
 # Equivalence of the last CI netlist and the RTL

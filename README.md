@@ -106,9 +106,13 @@ Still open:
   `signoff/pending`). The routed layout closes with its clock tree.
 - One mutant survives at eight survivors, bit 17 of the majority in the
   second carry-save stage of a rate choice (`rtl/rdoq_carry_save.v`,
-  line 18), and one in control at both levels (`rtl/rdoq_core_access.v`,
-  `hold_fall`); both are judged equivalent by reasoning only, without a
-  proof (`runs/r13_bench_s8.rst`).
+  line 18). The term it drops is the AND of the level code's bits 4 and 3,
+  which `make level-code` shows never both set over all 16,384 levels
+  (`tests/level_code/`); that the code register between them passes only
+  the level code's outputs rests on reading `rtl/rdoq_trellis.v`, and its
+  value before the first pipe clock is not covered. One mutant in control
+  survives at both levels (`rtl/rdoq_core_access.v`, `hold_fall`), judged
+  equivalent by reasoning only, without a proof (`runs/r13_bench_s8.rst`).
 - A data phase of the slave that is open while both resets are asserted
   ends with OKAY, so such a write is lost without an ERROR
   (`doc/interface.rst`, section 9).
@@ -164,7 +168,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI, both levels side by side. For `rdoq`: model self-checks, vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (the layout check's bad inputs included), equivalence of that netlist with the RTL, scan shift simulation, four-state simulation, `signoff run --early` on the placed layout, and the view and ECO checks on their bad inputs. For `rdoq_s8`: `signoff run --only lock,design,bench`, the flow through global placement with its constraint and layout checks (banned cells included), and `signoff run --early` on that layout |
+| `make test` | The test command of CI, both levels side by side. For `rdoq`: model self-checks, vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (the layout check's bad inputs included), equivalence of that netlist with the RTL, scan shift simulation, four-state simulation, the level code's range over all 16,384 levels (and its refusal of a bad copy), `signoff run --early` on the placed layout, and the view and ECO checks on their bad inputs. For `rdoq_s8`: `signoff run --only lock,design,bench`, the flow through global placement with its constraint and layout checks (banned cells included), and `signoff run --early` on that layout |
 | `make bench` | All bench runs on the RTL of `rdoq` |
 | `make final gds` | The flow from synthesis to the merged GDS under `build/rdoq/`; with `LEVEL=rdoq_s8` under `build/rdoq_s8/` |
 | `make gate LEVEL=rdoq_s8` | The timing gate on the placed layout of `rdoq_s8` |
@@ -172,6 +176,7 @@ counts as signed off.
 | `make handoff handoff-eco` | The hand-off views of `rdoq` and its ECO; `make handoff LEVEL=rdoq_s8` those of `rdoq_s8` |
 | `make own-checks` | The project's own checks on the final layout of a level |
 | `make signoff` | The three layouts and their views, the project's own checks, and the sign-off command on each; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff-s8` | The same for `rdoq_s8` alone |
 
 CI leaves out for `rdoq_s8` what it runs for `rdoq` beyond the above:
 coverage and mutants, the equivalence of the placed netlist, the scan shift
