@@ -46,6 +46,10 @@ not give.
    R15   S = 8 whole flow, SLVT 27.4%    route        +52.9   0       +14.1  0         -    -      r15_s8_closure
    R15   S = 8 recover power, IR 2.54%   sign-off     +35.3   0       +14.0  0         0    -      r15_s8_closure
    R15   S = 8 south rows left out       route        +21.7   0       +14.6  0         -    -      r15_s8_closure
+   R15   S = 8 south rows, recorded      sign-off     +46.9   0       +13.7  0         0    12400  r15_s8_closure
+   R16   release 1.1, baseline           sign-off     +54.7   0       +5.9   0         0    8891   r16_release
+   R16   release 1.1, ECO                sign-off     +47.6   0       +12.9  0         0    8939   r16_release
+   R16   release 1.1, S = 8              sign-off     +46.9   0       +13.7  0         0    12400  r16_release
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
