@@ -11,13 +11,17 @@ and 16 SRAM macros, `rdoq_eco`, the late kit update's ECO on it, and the
 derivative `rdoq_s8` with the planned eight survivors and 20 SRAMs, built on
 the updated kit from its first synthesis.
 
-This is release 1.1 (tag `v1.1`): the sources of commit a912fc4, which
-the release run R16 judged, and the records and this README added on top.
-Release 1.0 (tag `v1.0`, commit 74edc9b) held `rdoq` and `rdoq_eco`, which
-1.1 keeps as released. `rdoq_s8` passed every check of the release run
-but the record check, which found four of its figures missing from
-`runs/signoff.csv`, so **`rdoq_s8` is not signed off** in this release
-(see State).
+This is release 1.1.1 (tag `v1.1.1`): the sources of commit 7a24143, whose
+release run of `rdoq_s8` (R17) signed it off, and the records and this
+README added on top. Release 1.1 (tag `v1.1`, commit a912fc4, run R16)
+signed off `rdoq` and `rdoq_eco` and left `rdoq_s8` with one failed item,
+four figures of its constraint audit missing from `runs/signoff.csv`;
+R17 recorded them with the sign-off command and ran the release of
+`rdoq_s8` again. After a912fc4 no source, layout input, constraint or
+sign-off configuration of `rdoq` or `rdoq_eco` changed, and their rows of
+`runs/signoff.csv` neither, so their R16 verdicts stand; they were not run
+again in R17. Release 1.0 (tag `v1.0`, commit 74edc9b) held
+`rdoq` and `rdoq_eco`, which 1.1 and 1.1.1 keep as released.
 
 ![Layout of rdoq_s8](doc/rdoq_s8_layout.png)
 
@@ -25,19 +29,22 @@ but the record check, which found four of its figures missing from
 
 The table gives each target of the specification and its limits
 (`signoff/rdoq.limits.toml`, `signoff/rdoq_s8.limits.toml`) against the
-figure measured in the release run R16 (`runs/r16_release.rst`). From a
+figures measured in the release runs. R16 (`runs/r16_release.rst`): from a
 clean checkout of commit a912fc4 with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release` built the three layouts and
 their views, ran the project's own checks and the ECO check, and ran
 `signoff run --release` on `signoff/rdoq.toml`, `signoff/rdoq_eco.toml` and
 `signoff/rdoq_s8.toml`, one after another, in 232 minutes. `rdoq` and
 `rdoq_eco` gave **SIGNOFF PASS** (29 and 30 checks passed), with every
-recorded figure within the record check's bounds; `rdoq_s8` gave
-**SIGNOFF FAIL** (28 passed, record failed). The `rdoq_s8` column gives
-R16's figures, equal to those of the earlier run with `--record` on the
-same layout (final DEF equal byte for byte).
+recorded figure within the record check's bounds. R17
+(`runs/r17_s8_release.rst`): from a clean checkout of commit 7a24143 with
+an empty build folder, `make signoff-s8 SIGNOFF_FLAGS=--release` built
+`rdoq_s8`, its views and own checks, and ran `signoff run --release` on
+`signoff/rdoq_s8.toml` in 97.5 minutes: **SIGNOFF PASS** (29 checks
+passed, the record check's 19 items among them). Its final DEF is equal byte for byte
+to R16's, so the `rdoq_s8` column holds the figures of both runs.
 
-| Target | Limit | `rdoq` (R16) | `rdoq_eco` (R16) | `rdoq_s8` (R16) |
+| Target | Limit | `rdoq` (R16) | `rdoq_eco` (R16) | `rdoq_s8` (R16, R17) |
 |---|---|---|---|---|
 | core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +46.9 ps |
 | Hold at FF | slack >= 0 | +5.9 ps | +12.9 ps | +13.7 ps |
@@ -61,7 +68,22 @@ same layout (final DEF equal byte for byte).
 
 ## State
 
-Closed in this release:
+Closed in release 1.1.1:
+
+- `rdoq_s8` is signed off (R17, `runs/r17_s8_release.rst`): the constraint
+  audit's four figures (`timed_endpoints` 31,578, `exceptions` 26,
+  `excepted_endpoints` 754, `max_delays_ns` 1.25) were written to
+  `runs/signoff.csv` by `signoff run --only constrained,exceptions
+  --record` on R16's layout, and the release run from a clean checkout
+  gave SIGNOFF PASS.
+- `make level-code` drives all 16,384 levels through the level code and
+  fails on a quotient above 4 or one with bits 2 and 1 set, the fact on
+  which the surviving carry-save mutant at eight survivors rests; a copy
+  with a quotient of 6 is refused (`make level-code-cases`). Both run in CI,
+  and the first in the own checks of each level.
+- `make signoff-s8` builds and signs off `rdoq_s8` alone.
+
+Closed in release 1.1:
 
 - `rdoq_s8`: the same module at eight survivors, selected by the define
   `RDOQ_SURVIVORS` (`design_s8.json`, `flow/level_rdoq_s8.mk`), with its own
@@ -91,15 +113,6 @@ Closed in this release:
 
 Still open:
 
-- `rdoq_s8` is not signed off: in R16 it passed 28 checks and failed the
-  record check, whose item `listed` found the constraint audit's four
-  figures (`timed_endpoints` 31,578, `exceptions` 26, `excepted_endpoints`
-  754, `max_delays_ns` 1.25) missing from `runs/signoff.csv`. The run with
-  `--record` that wrote its other 13 figures had stopped its audit at the
-  default one-hour time-out; the configuration now triples it, and in R16
-  the audit's checks ended 8,279 s into the run. A run of the checks `sdc`, `exceptions`,
-  `constrained`, `clocks` and `record` with `--record` on this layout would
-  write them (`runs/r16_release.rst`).
 - The timing gate of `rdoq_s8` was missed after three attempts: the survivor
   loop keeps +31.2 ps at placement against 60 and misses by 15.0 ps after a
   trial global route with ideal clocks (`runs/r14_gate_s8.rst`,
