@@ -206,7 +206,7 @@ and the test or run that covers it. Bench runs are named by their folder in
        path, with the loop's stages measured. Three attempts missed it
        (best: loop +31.2 ps and -15.0 ps), so it stands open with its cause,
        and the level closes with real clocks.
-     - ``make gate LEVEL=rdoq_s8`` (R14), sign-off of ``rdoq_s8`` (R15, R16)
+     - ``make gate LEVEL=rdoq_s8`` (R14), sign-off of ``rdoq_s8`` (R15, R16, R17)
    * - D2
      - The plan's latency of 2,061 cycles left out the ring wait and counted
        10 pipeline cycles where the specification counts 15, so the margin
@@ -233,4 +233,4 @@ and the test or run that covers it. Bench runs are named by their folder in
      - Serious
      - The latency run drives a full 32x32 block behind a full block at the
        full input rate and prints its latency, at every level.
-     - latency at both levels, the latency goal of each sign-off (R13, R16)
+     - latency at both levels, the latency goal of each sign-off (R13, R16, R17)

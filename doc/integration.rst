@@ -346,7 +346,8 @@ repair resizes past its listed replacement counts as one swap, since it is
 one instance replaced. The check also lists the resizes of cells that were
 not banned, which the goal counts. On the frozen figures of R12 (115 cells
 added, 2,540 resized, none removed or moved), ``cells_changed`` is 115.
-The goals came after R12, and no recorded run has judged them yet.
+The release run R16 judged them on the ECO's database: ``cells_changed``
+115 against at most 2,610, and no cell moved.
 
 
 11. Views
