@@ -206,7 +206,7 @@ and the test or run that covers it. Bench runs are named by their folder in
        path, with the loop's stages measured. Three attempts missed it
        (best: loop +31.2 ps and -15.0 ps), so it stands open with its cause,
        and the level closes with real clocks.
-     - ``make gate LEVEL=rdoq_s8`` (R14), sign-off of ``rdoq_s8`` (R15, R16, R17)
+     - ``make gate LEVEL=rdoq_s8`` (R14), sign-off of ``rdoq_s8`` (R15, R16, R17, R18)
    * - D2
      - The plan's latency of 2,061 cycles left out the ring wait and counted
        10 pipeline cycles where the specification counts 15, so the margin
@@ -225,7 +225,7 @@ and the test or run that covers it. Bench runs are named by their folder in
        (``flow/level_*.mk``); a level without an outline gets the 4:1 die of
        its starting utilization and stops. ``rdoq`` keeps its frozen values.
      - rebuild of ``rdoq`` with byte-equal synthesis, floorplan and final
-       DEF, outline and pin check, ``rdoq_eco``'s frozen check (R15, R16)
+       DEF, outline and pin check, ``rdoq_eco``'s frozen check (R15, R16, R18)
    * - D4
      - The latency run paced its input, so the figure judged against the
        limit of 2,100 cycles (1,558) was not the worst case, and the 2,082
@@ -233,4 +233,4 @@ and the test or run that covers it. Bench runs are named by their folder in
      - Serious
      - The latency run drives a full 32x32 block behind a full block at the
        full input rate and prints its latency, at every level.
-     - latency at both levels, the latency goal of each sign-off (R13, R16, R17)
+     - latency at both levels, the latency goal of each sign-off (R13, R16, R17, R18)

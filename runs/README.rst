@@ -52,6 +52,9 @@ not give.
    R16   release 1.1, S = 8              sign-off     +46.9   0       +13.7  0         0    12400  r16_release
    R17   audit figures recorded, S = 8   sign-off     -       -       -      -         -    -      r17_s8_release
    R17   release 1.1.1, S = 8            sign-off     +46.9   0       +13.7  0         0    12400  r17_s8_release
+   R18   release 1.1.2, baseline         sign-off     +54.7   0       +5.9   0         0    8891   r18_release
+   R18   release 1.1.2, ECO              sign-off     +47.6   0       +12.9  0         0    8939   r18_release
+   R18   release 1.1.2, S = 8            sign-off     +46.9   0       +13.7  0         0    12400  r18_release
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the

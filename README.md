@@ -11,17 +11,17 @@ and 16 SRAM macros, `rdoq_eco`, the late kit update's ECO on it, and the
 derivative `rdoq_s8` with the planned eight survivors and 20 SRAMs, built on
 the updated kit from its first synthesis.
 
-This is release 1.1.1 (tag `v1.1.1`): the sources of commit 7a24143, whose
-release run of `rdoq_s8` (R17) signed it off, and the records and this
-README added on top. Release 1.1 (tag `v1.1`, commit a912fc4, run R16)
-signed off `rdoq` and `rdoq_eco` and left `rdoq_s8` with one failed item,
-four figures of its constraint audit missing from `runs/signoff.csv`;
-R17 recorded them with the sign-off command and ran the release of
-`rdoq_s8` again. After a912fc4 no source, layout input, constraint or
-sign-off configuration of `rdoq` or `rdoq_eco` changed, and their rows of
-`runs/signoff.csv` neither, so their R16 verdicts stand; they were not run
-again in R17. Release 1.0 (tag `v1.0`, commit 74edc9b) held
-`rdoq` and `rdoq_eco`, which 1.1 and 1.1.1 keep as released.
+This is release 1.1.2 (tag `v1.1.2`): the sources of commit 674c020, whose
+release run R18 signed off all three levels with one command from a clean
+checkout, and the records and this README added on top. Commit 674c020
+changes no source, layout input, constraint or sign-off configuration
+against 7a24143. Release 1.1.1 (tag `v1.1.1`, commit 7a24143, run R17)
+signed off `rdoq_s8` alone. Release 1.1 (tag `v1.1`, commit a912fc4, run
+R16) signed off `rdoq` and `rdoq_eco` and left `rdoq_s8` with one failed
+item, four figures of its constraint audit missing from `runs/signoff.csv`,
+which R17 recorded with the sign-off command. Release 1.0 (tag `v1.0`,
+commit 74edc9b) held `rdoq` and `rdoq_eco`, which 1.1 and later releases
+keep as released.
 
 ![Layout of rdoq_s8](doc/rdoq_s8_layout.png)
 
@@ -29,25 +29,23 @@ again in R17. Release 1.0 (tag `v1.0`, commit 74edc9b) held
 
 The table gives each target of the specification and its limits
 (`signoff/rdoq.limits.toml`, `signoff/rdoq_s8.limits.toml`) against the
-figures measured in the release runs. R16 (`runs/r16_release.rst`): from a
-clean checkout of commit a912fc4 with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` built the three layouts and
-their views, ran the project's own checks and the ECO check, and ran
+figures measured in the release run R18 (`runs/r18_release.rst`): from a
+clean checkout of commit 674c020 with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` built the three layouts and their
+views, ran the project's own checks and the ECO check, and ran
 `signoff run --release` on `signoff/rdoq.toml`, `signoff/rdoq_eco.toml` and
-`signoff/rdoq_s8.toml`, one after another, in 232 minutes. `rdoq` and
-`rdoq_eco` gave **SIGNOFF PASS** (29 and 30 checks passed), with every
-recorded figure within the record check's bounds. R17
-(`runs/r17_s8_release.rst`): from a clean checkout of commit 7a24143 with
-an empty build folder, `make signoff-s8 SIGNOFF_FLAGS=--release` built
-`rdoq_s8`, its views and own checks, and ran `signoff run --release` on
-`signoff/rdoq_s8.toml` in 97.5 minutes: **SIGNOFF PASS** (29 checks
-passed, the record check's 19 items among them). Its final DEF is equal byte for byte
-to R16's, so the `rdoq_s8` column holds the figures of both runs.
+`signoff/rdoq_s8.toml`, one after another, in 139 minutes. The three
+levels gave **SIGNOFF PASS** (`rdoq` 29, `rdoq_eco` 30 and `rdoq_s8` 29
+checks passed), with every recorded figure within the record check's
+bounds. The three final DEFs and both synthesis netlists are equal byte for
+byte to those of R16, and `rdoq_s8`'s DEF to R17's, so the figures equal
+theirs; `rdoq` and `rdoq_eco` keep R11's apart from the latency that the
+worst-case run measures.
 
-| Target | Limit | `rdoq` (R16) | `rdoq_eco` (R16) | `rdoq_s8` (R16, R17) |
+| Target | Limit | `rdoq` (R18) | `rdoq_eco` (R18) | `rdoq_s8` (R18) |
 |---|---|---|---|---|
 | core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +46.9 ps |
-| Hold at FF | slack >= 0 | +5.9 ps | +12.9 ps | +13.7 ps |
+| Hold at FF | slack >= 0 | +5.9 ps | +12.95 ps | +13.7 ps |
 | fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +975 ps) | met (shift setup +967 ps) | met (shift setup +783 ps) |
 | Throughput | 1.02 cycles a position (e + 2 a block) | 1.0005 (33,135 cycles for 33,117 positions) | 1.0005 | 1.0005 (the same counts) |
 | 32x32 latency, last coefficient to last level, worst case | 2,100 cycles | 2,082 cycles (full block behind a full block at the full input rate) | 2,082 cycles | 2,082 cycles |
@@ -67,6 +65,11 @@ to R16's, so the `rdoq_s8` column holds the figures of both runs.
 | Late kit update ECO | no banned cell, at most 4% of other instances changed, nothing frozen moved | - | 2,540 banned buffers swapped in place, 115 added (budget 2,610), 0 moved, frozen 6 of 6 | no ECO: built on the update |
 
 ## State
+
+Closed in release 1.1.2:
+
+- One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout signs
+  off all three levels (R18, `runs/r18_release.rst`).
 
 Closed in release 1.1.1:
 
@@ -193,7 +196,7 @@ counts as signed off.
 
 CI leaves out for `rdoq_s8` what it runs for `rdoq` beyond the above:
 coverage and mutants, the equivalence of the placed netlist, the scan shift
-and four-state simulations; `make signoff` runs them all, and R13 and R16
+and four-state simulations; `make signoff` runs them all, and R13 and R18
 give their results at eight survivors.
 
 `build/` is a link to a folder under `/var/cache`, made by hand or by CI.
