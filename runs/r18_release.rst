@@ -254,3 +254,11 @@ register step rests on reading the RTL, and at both levels the
 configuration copy ``u_access.hold_fall``, judged equivalent by reasoning
 only. The timing gate of ``rdoq_s8`` (R14) stays open in
 ``signoff/pending``.
+
+6. CI
+=====
+
+After the record was committed (commit f4e0ce6), ``.ci/run`` ran on a clean
+clone of that commit with an empty environment (only ``PATH`` kept) and an
+empty ``HOME``. It passed in 587 seconds, under the 20-minute aim; its bad
+inputs (level code, views, ECO check, layout cases) failed as expected.

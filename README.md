@@ -199,4 +199,8 @@ coverage and mutants, the equivalence of the placed netlist, the scan shift
 and four-state simulations; `make signoff` runs them all, and R13 and R18
 give their results at eight survivors.
 
+`.ci/run` installs what it uses and calls `make test`; with an empty
+environment and an empty `HOME`, on a clean clone of commit f4e0ce6, it
+passed in 587 seconds (`runs/r18_release.rst`, section 6).
+
 `build/` is a link to a folder under `/var/cache`, made by hand or by CI.
