@@ -86,3 +86,9 @@ max = 1.02
 [[goal]]
 figure = "bench_max_latency_32x32_cycles"
 max = 2100
+
+# Outline frozen with the pins: 473.148 x 119.880 um, the 4:1 die at 48%
+# of the first synthesis at eight survivors
+[[goal]]
+figure = "die_area_um2"
+max = 56721
