@@ -39,3 +39,7 @@ simulate = tools/simulate.sh $(1) $(2) $(addprefix -D,$(LEVEL_DEFINES)) > $(3) 2
 # Equivalence of a scan-stitched netlist and the RTL, proved in a real
 # folder, with the level's defines: $(call equivalence,folder,netlist,synthesis stages,RTL files)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(FLOW_THREADS) $(addprefix -D ,$(LEVEL_DEFINES)) $(4)
+
+# Equivalence of a patched RTL and the RTL, sequential from reset, of the
+# block or of one module: $(call mutant_equivalence,folder,patch,top)
+mutant_equivalence = tools/mutant_equivalence.sh $(1) $(2) 4 $(3) $(addprefix -D ,$(LEVEL_DEFINES))
