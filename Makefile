@@ -72,6 +72,7 @@ own-checks: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-final-pins                                  || failed="$$failed final-pins"; \
 	$(MAKE) --no-print-directory check-slvt-final                                  || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory clock-report                                      || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory port-hold                                         || failed="$$failed port-hold"; \
 	if [ $(LEVEL_KIT) = installed ]; then \
 	    $(MAKE) --no-print-directory whatif-route                                  || failed="$$failed whatif"; \
 	fi; \

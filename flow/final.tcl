@@ -10,7 +10,8 @@ set block_dir $::env(BLOCK_DIR)
 set stage_dir $block_dir/final
 file mkdir $stage_dir
 
-read_db $block_dir/route/rdoq_route.odb
+set source [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "" ? $::env(FINAL_SOURCE) : "route"}]
+read_db $block_dir/$source/rdoq_$source.odb
 set clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -36,9 +37,15 @@ write_sdc     -map_hpins $stage_dir/rdoq_final.sdc
 # Extraction
 # ============================================================================
 
-# The kit has one set of extraction rules, so both corners read one file
-extract_parasitics -ext_model_file $::extraction_rules
-write_spef $stage_dir/rdoq_final.spef
+# The kit has one set of extraction rules, so both corners read one file.
+# A level that recovers leakage takes the sign-off extraction of the routes,
+# which the swaps of threshold voltage leave as they are.
+if {[info exists ::env(FINAL_SPEF)] && $::env(FINAL_SPEF) ne ""} {
+    file copy -force $::env(FINAL_SPEF) $stage_dir/rdoq_final.spef
+} else {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $stage_dir/rdoq_final.spef
+}
 foreach corner $timing_corners {
     read_spef -corner $corner $stage_dir/rdoq_final.spef
 }

@@ -29,6 +29,7 @@ SCAN_DB       = $(BLOCK_DIR)/scan/rdoq_scan.odb
 PLACE_DB      = $(BLOCK_DIR)/place/rdoq_place.odb
 CTS_DB        = $(BLOCK_DIR)/cts/rdoq_cts.odb
 ROUTE_DB      = $(BLOCK_DIR)/route/rdoq_route.odb
+RECOVER_DB    = $(BLOCK_DIR)/recover/rdoq_recover.odb
 FINAL_DB      = $(BLOCK_DIR)/final/rdoq_final.odb
 FINAL_GDS     = $(BLOCK_DIR)/final/rdoq_final.gds
 FLOW_REPORTS  = flow/reports.tcl
@@ -40,9 +41,17 @@ KIT_UPDATE_DIR = $(BUILD_DIR)/kit_update
 BANNED_CELLS   = $(KIT_UPDATE_DIR)/banned_cells.txt
 
 export BLOCK_DIR FUNC_SDC KIT_UPDATE_DIR BANNED_CELLS
-export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE LEVEL_SYNTH_DERATE LEVEL_SYNTH_MARGIN PLACE_DENSITY RECOVER_POWER SOUTH_KEEPOUT_ROWS
+# A level with RECOVER_SETUP_MARGIN set gives routed slack back for leakage
+# in a stage of its own, and its final stage times the sign-off extraction
+# that the recovery read
+FINAL_SOURCE = $(if $(RECOVER_SETUP_MARGIN),recover,route)
+FINAL_SPEF   = $(if $(RECOVER_SETUP_MARGIN),$(BLOCK_DIR)/recover/rdoq_SS.spef)
+FINAL_INPUT  = $(BLOCK_DIR)/$(FINAL_SOURCE)/rdoq_$(FINAL_SOURCE).odb
 
-.PHONY: synth floorplan pdn scan place cts route final gds clock-report ci-flow check-constraints check-layout check-place check-slvt gate pictures early flow-clean
+export LEVEL LEVEL_DEFINES LEVEL_KIT DIE_SIZE PIN_TABLE LEVEL_SYNTH_DERATE LEVEL_SYNTH_MARGIN PLACE_DENSITY RECOVER_POWER SOUTH_KEEPOUT_ROWS
+export WIRE_CAP_SCALE ROUTE_SETUP_MARGIN RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN FINAL_SOURCE FINAL_SPEF
+
+.PHONY: synth floorplan pdn scan place cts route recover final gds clock-report ci-flow check-constraints check-layout check-place check-slvt gate correlation pictures early flow-clean
 
 # ============================================================================
 # Stages
@@ -55,6 +64,7 @@ scan:      $(SCAN_DB)
 place:     $(PLACE_DB)
 cts:       $(CTS_DB)
 route:     $(ROUTE_DB)
+recover:   $(RECOVER_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
 
@@ -97,7 +107,8 @@ $(eval $(call stage_inputs,scan,$(PDN_DB) flow/scan.tcl $(FLOW_LIBRARIES) $(LEVE
 $(eval $(call stage_inputs,place,$(SCAN_DB) flow/place.tcl $(FLOW_PADDING) $(FLOW_LIBRARIES) $(FUNC_SDC) $(LEVEL_INPUTS)))
 $(eval $(call stage_inputs,cts,$(PLACE_DB) flow/cts.tcl $(FLOW_PADDING) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC) $(LEVEL_INPUTS)))
 $(eval $(call stage_inputs,route,$(CTS_DB) flow/route.tcl $(FLOW_PADDING) $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FLOW_REGIONS) $(FUNC_SDC) $(LEVEL_INPUTS)))
-$(eval $(call stage_inputs,final,$(ROUTE_DB) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,recover,$(ROUTE_DB) flow/recover.tcl flow/views.tcl $(FLOW_LIBRARIES) $(FUNC_SDC) $(LEVEL_INPUTS)))
+$(eval $(call stage_inputs,final,$(FINAL_INPUT) flow/final.tcl $(FLOW_LIBRARIES) $(FLOW_REPORTS) $(FUNC_SDC) $(LEVEL_INPUTS)))
 $(eval $(call stage_inputs,gds,$(FINAL_DB) flow/gds.py))
 
 .PHONY: FORCE
@@ -138,6 +149,18 @@ $(ROUTE_DB): $(call stamp,route)
 	$(call run_stage,route)
 	@cat $(BLOCK_DIR)/route/repaired_slack.txt
 	@grep -E "^\[INFO DRT-9[0-9]*\].*violation|Total number of violations" $(LOG_DIR)/route.log | tail -1 || true
+
+# The routed layout's parasitics by the sign-off extraction, then the swaps
+$(RECOVER_DB): $(call stamp,recover)
+	@$(call make_folder,$(BLOCK_DIR)/recover)
+	@$(call make_folder,$(LOG_DIR))
+	@echo "stage recover"
+	@VIEW_STEP=parasitics VIEW_DIR=$(BLOCK_DIR)/recover VIEW_DEF=$(BLOCK_DIR)/route/rdoq_route.def \
+	    VIEW_RULES=$(KIT_UPDATE_DIR)/rcx_patterns_update.rules VIEW_RC=$(KIT_UPDATE_DIR)/setRC_update.tcl \
+	    $(call extract_rc,flow/views.tcl,$(LOG_DIR)/recover_parasitics.log) \
+	    || { tail -20 $(LOG_DIR)/recover_parasitics.log; exit 1; }
+	@$(call pnr,flow/recover.tcl,$(LOG_DIR)/recover.log) || { tail -30 $(LOG_DIR)/recover.log; exit 1; }
+	@grep -E "^recover:" $(LOG_DIR)/recover.log
 
 $(FINAL_DB): $(call stamp,final)
 	$(call run_stage,final)
@@ -262,6 +285,28 @@ gate: $(PLACE_DB) scripts/gate_timing.tcl
 	    grep -E "^(group|loop|rate_|all|GATE)|^gate_timing:" $(GATE_DIR)/gate_$$wires.log || tail -5 $(GATE_DIR)/gate_$$wires.log; \
 	done; \
 	[ $$failed = 0 ]
+
+# The same worst setup endpoints of a sign-off run at each stage, each on
+# its own estimate: placement, the tree on placement wires, a trial global
+# route of the tree's database, the routed database on global routes, the
+# final extraction, and the sign-off itself
+CORRELATION_DIR     = $(BLOCK_DIR)/correlation
+CORRELATION_SIGNOFF ?= $(BUILD_DIR)/signoff/$(LEVEL)/timing/func/SS/sta.tsv
+CORRELATION_STAGES  = placement:$(PLACE_DB):placement tree:$(CTS_DB):tree groute:$(CTS_DB):global_route \
+                      routed:$(ROUTE_DB):global_route final:$(FINAL_DB):extracted
+
+correlation: $(FINAL_DB) scripts/stage_timing.tcl scripts/correlation.py
+	@$(call make_folder,$(CORRELATION_DIR))
+	@python3 scripts/correlation.py --select $(CORRELATION_SIGNOFF) --endpoints $(CORRELATION_DIR)/endpoints.txt
+	@for stage in $(CORRELATION_STAGES); do \
+	    IFS=: read -r name layout wires <<< "$$stage"; \
+	    LAYOUT=$$layout WIRES=$$wires SPEF=$(BLOCK_DIR)/final/rdoq_final.spef ENDPOINTS=$(CORRELATION_DIR)/endpoints.txt \
+	        REPORT=$(CORRELATION_DIR)/$$name.tsv $(call pnr,scripts/stage_timing.tcl,$(CORRELATION_DIR)/$$name.log) \
+	        || { tail -5 $(CORRELATION_DIR)/$$name.log; exit 1; }; \
+	done
+	@python3 scripts/correlation.py --endpoints $(CORRELATION_DIR)/endpoints.txt \
+	    $(foreach stage,$(CORRELATION_STAGES),--stage $(word 1,$(subst :, ,$(stage)))=$(CORRELATION_DIR)/$(word 1,$(subst :, ,$(stage))).tsv) \
+	    --signoff $(CORRELATION_SIGNOFF) --report $(CORRELATION_DIR)/correlation.txt
 
 check-slvt: $(PLACE_DB)
 	$(call run_check,slvt_share,LAYOUT=$(PLACE_DB),slvt_place)

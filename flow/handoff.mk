@@ -22,7 +22,7 @@ HANDOFF_RC    = $(PLATFORM_DIR)/setRC.tcl
 endif
 HANDOFF_CASES     = tests/cases/views
 
-.PHONY: handoff handoff-eco check-views check-views-eco check-views-cases
+.PHONY: handoff handoff-eco check-views check-views-eco check-views-cases picture-small strict-vt-timing
 
 handoff:     $(HANDOFF_VIEWS)
 handoff-eco: $(HANDOFF_ECO_VIEWS)
@@ -116,3 +116,68 @@ check-views-cases: scripts/check_views.py
 	    fi; \
 	done
 	@echo "check-views-cases: PASS, every bad case refused"
+
+# ============================================================================
+# README picture
+# ============================================================================
+
+# The README's picture of a level's final layout, small enough for the page.
+# At 1,200 pixels the layout of rdoq_s8 gave 418 kB, so it takes 960.
+SMALL_PICTURE_LAYOUT ?= $(BLOCK_DIR)/final/rdoq_final.def
+SMALL_PICTURE_WIDTH  ?= 960
+SMALL_PICTURE_PIXELS  = 1200
+SMALL_PICTURE_BYTES   = 300000
+SMALL_PICTURE         = doc/$(LEVEL)_layout_small.png
+
+picture-small: $(filter $(FINAL_DB),$(SMALL_PICTURE_LAYOUT:.def=.odb)) scripts/picture.tcl
+	@$(call make_folder,$(PICTURE_DIR))
+	@$(call make_folder,$(LOG_DIR))
+	@rm -f $(PICTURE_DIR)/small.png
+	@LAYOUT=$(SMALL_PICTURE_LAYOUT) PICTURE=$(PICTURE_DIR)/small.png SUPPLIES=0 WIDTH=$(SMALL_PICTURE_WIDTH) \
+	    $(call view,scripts/picture.tcl,$(LOG_DIR)/picture_small.log) || { tail -5 $(LOG_DIR)/picture_small.log; exit 1; }
+	@[ -s $(PICTURE_DIR)/small.png ] || { echo "picture-small: FAIL, no picture written"; exit 1; }
+	@width=$$(od -An -tu1 -j16 -N4 $(PICTURE_DIR)/small.png | awk '{ print $$1 * 16777216 + $$2 * 65536 + $$3 * 256 + $$4 }'); \
+	bytes=$$(stat -c %s $(PICTURE_DIR)/small.png); \
+	echo "picture-small: $$width pixels wide, $$bytes bytes, from $(SMALL_PICTURE_LAYOUT)"; \
+	if [ "$$width" -gt $(SMALL_PICTURE_PIXELS) ] || [ "$$bytes" -gt $(SMALL_PICTURE_BYTES) ]; then \
+	    echo "picture-small: FAIL, over $(SMALL_PICTURE_PIXELS) pixels or $(SMALL_PICTURE_BYTES) bytes"; exit 1; \
+	fi
+	cp $(PICTURE_DIR)/small.png $(SMALL_PICTURE)
+
+# ============================================================================
+# Stricter reading of the kit update
+# ============================================================================
+
+# Setup at SS and hold at FF with every SLVT register and clock gate in LVT,
+# one corner a session. The database is read and left unchanged.
+STRICT_VT_DIR       = $(BLOCK_DIR)/strict_vt
+STRICT_VT_THREADS   = 4
+STRICT_VT_LAYOUT   ?= $(FINAL_DB)
+STRICT_VT_SLOW_SPEF ?= $(HANDOFF_DIR)/rdoq_SS.spef
+STRICT_VT_FAST_SPEF ?= $(HANDOFF_DIR)/rdoq_FF.spef
+
+strict-vt-timing: private FLOW_THREADS = $(STRICT_VT_THREADS)
+
+strict-vt-timing: $(STRICT_VT_LAYOUT) $(STRICT_VT_SLOW_SPEF) $(STRICT_VT_FAST_SPEF) $(BANNED_CELLS) $(SLVT_WIDE_CELLS) \
+                  scripts/strict_vt_timing.tcl $(FLOW_LIBRARIES)
+	@$(call make_folder,$(STRICT_VT_DIR))
+	@for entry in slow:$(STRICT_VT_SLOW_SPEF) fast:$(STRICT_VT_FAST_SPEF); do \
+	    corner=$${entry%%:*}; \
+	    LAYOUT=$(STRICT_VT_LAYOUT) CORNER=$$corner SPEF=$${entry#*:} REPORT_DIR=$(STRICT_VT_DIR) THREADS=$(STRICT_VT_THREADS) \
+	        $(call pnr,scripts/strict_vt_timing.tcl,$(STRICT_VT_DIR)/strict_vt_$$corner.log) \
+	        || { tail -5 $(STRICT_VT_DIR)/strict_vt_$$corner.log; exit 1; }; \
+	    cat $(STRICT_VT_DIR)/strict_vt_$$corner.txt; \
+	done
+
+# ============================================================================
+# Input-port hold
+# ============================================================================
+
+# The worst hold from an input port at FF, on the hand-off parasitics, in a
+# session of the fast corner alone; a level may ask for a margin
+PORT_HOLD_LEAST ?= 0
+
+.PHONY: port-hold
+
+port-hold: $(FINAL_DB) $(HANDOFF_DIR)/rdoq_FF.spef scripts/port_hold.tcl
+	$(call run_check,port_hold,LAYOUT=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/rdoq_FF.spef REPORT=$(CHECK_DIR)/port_hold_fast.txt LEAST=$(PORT_HOLD_LEAST),port_hold)

@@ -32,6 +32,19 @@ PLACE_DENSITY = 0.72
 # every path that has it, to hold SLVT under a quarter of the instances
 RECOVER_POWER = 100
 
+# Global-route estimates at the capacitance that the sign-off extraction
+# reads (0.923 of the kit's layer values, runs/r19_correlation.rst). The
+# routing stage then repairs to a margin of 35 ps on wires that foretell
+# sign-off, and the recovery stage gives back all slack above 30 ps at SS
+# by threshold voltage, on the sign-off extraction of the routes.
+WIRE_CAP_SCALE       = 0.923
+ROUTE_SETUP_MARGIN   = 35
+RECOVER_SETUP_MARGIN = 30
+RECOVER_HOLD_MARGIN  = 12
+
+# Hold from every input port at FF keeps 20 ps for the integration
+PORT_HOLD_LEAST = 20
+
 # Rows kept empty beneath each macro's south halo, whose rails reach no
 # strap of the core grid; in R15 a clock buffer there dropped VSS by 2.54%
 SOUTH_KEEPOUT_ROWS = 2

@@ -117,3 +117,23 @@ switch -- $::env(LEVEL_KIT) {
         error "unknown kit '$::env(LEVEL_KIT)'"
     }
 }
+
+# A level may scale the layers' capacitance for global-route estimates to
+# what the sign-off extraction reads (WIRE_CAP_SCALE): on the routed layout
+# of rdoq_s8 in release 1.1.2 the kit's values read 8.3% more capacitance
+# than the sign-off extraction. Placement estimates keep the average wire.
+if {[info exists ::env(WIRE_CAP_SCALE)] && $::env(WIRE_CAP_SCALE) ne ""} {
+    set rc_file [expr {$::env(LEVEL_KIT) eq "updated" ? "$::env(KIT_UPDATE_DIR)/setRC_update.tcl" : "$platform_dir/setRC.tcl"}]
+    set handle [open $rc_file]
+    set scaled 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(M[2-9])\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer resistance capacitance]} {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $::env(WIRE_CAP_SCALE)}]
+            incr scaled
+        }
+    }
+    close $handle
+    if {!$scaled} {
+        error "no layer values to scale in $rc_file"
+    }
+}

@@ -51,7 +51,7 @@ balance_regions
 
 # Setup keeps a margin for extraction, hold one for the fast corner's
 # extracted wires; repairs that move cells are legalized and routed again
-set setup_margin 20
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 20}]
 set hold_margin  15
 
 # Slews keep 10% in hand: on the first routed layout two clock gate enables

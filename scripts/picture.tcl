@@ -10,7 +10,12 @@ read_def $::env(LAYOUT)
 # Supply nets hide the cells, so they are drawn only when asked for
 set supplies [expr {[info exists ::env(SUPPLIES)] && $::env(SUPPLIES)}]
 
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(WIDTH)] && $::env(WIDTH) ne ""} {
+    set width $::env(WIDTH)
+}
+
+save_image -width $width \
     -display_option [list Nets/Power  $supplies] \
     -display_option [list Nets/Ground $supplies] \
     $::env(PICTURE)

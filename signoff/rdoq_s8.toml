@@ -20,6 +20,31 @@ synth = "$build/rdoq_s8/synth/rdoq_synth.v"
 def   = "$build/rdoq_s8/final/rdoq_final.def"
 gds   = "$build/rdoq_s8/final/rdoq_final.gds"
 
+# Goals of release 1.2 against release 1.1.2 (run R18): leakage recovered
+# by threshold voltage on the routed layout, with no loss of area, power or
+# the timing margins that integration asks for. Leakage holds the SRAMs'
+# 2.578 mW, which no layout changes, and at most 85% of the 0.2925 mW of
+# the standard cells in R18, all at TT on the workload.
+[[goal]]
+figure = "leakage_power_mw"
+max    = 2.8266
+
+[[goal]]
+figure = "power_mw"
+max    = 152.553
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 12400.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
 # Corners of the kit, extracted with the update's rules, since the level is
 # built on the updated kit
 [[corner]]
