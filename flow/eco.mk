@@ -11,7 +11,7 @@ ECO_START_DEF = $(ECO_DIR)/start/rdoq_final.def
 # cells_changed takes off cells_resized
 ECO_SWAPS     = 2540
 
-.PHONY: eco eco-check eco-check-cases cell-causes
+.PHONY: eco eco-check eco-check-cases cell-causes slvt-causes
 
 # ============================================================================
 # ECO
@@ -70,7 +70,17 @@ define cell_causes
 	    --platform $(PLATFORM_DIR) --report $(BLOCK_DIR)/$(1)/cell_causes.txt
 endef
 
-cell-causes: $(CTS_DB) $(ROUTE_DB) $(FINAL_DB)
+cell-causes: $(PLACE_DB) $(CTS_DB) $(ROUTE_DB) $(FINAL_DB)
+	$(call cell_causes,place)
 	$(call cell_causes,cts)
 	$(call cell_causes,route)
 	$(call cell_causes,final)
+
+# ============================================================================
+# SLVT instances by cause
+# ============================================================================
+
+slvt-causes: $(PLACE_DB) $(CTS_DB) $(ROUTE_DB) $(FINAL_DB)
+	@python3 scripts/slvt_causes.py --synthesis $(SYNTH_NETLIST) \
+	    --layouts $(foreach stage,place cts route final,$(BLOCK_DIR)/$(stage)/rdoq_$(stage).def) \
+	    --platform $(PLATFORM_DIR) --report $(BLOCK_DIR)/final/slvt_causes.txt

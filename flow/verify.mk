@@ -21,7 +21,7 @@ RTL_KIT_CELLS = $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(RTL_FI
 CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
 CELL_LIBERTY  = $(foreach family,$(CELL_FAMILIES),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_*VT_SS_nldm_*.lib*))
 
-.PHONY: scan-sim xprop equivalence level-code level-code-cases
+.PHONY: scan-sim xprop equivalence level-code level-code-cases mutant-hold-fall mutant-hold-fall-cases
 
 # The scan stage writes its netlist and chain report with its database
 $(STAGE_NETLIST) $(CHAIN_REPORT): $(SCAN_DB) ;
@@ -101,3 +101,44 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES)
 	@tclsh scripts/remove_output_port.tcl $(EQUIVALENCE_NETLIST) scan_out $(VERIFY_DIR)/equivalence_netlist.v
 	@$(call equivalence,$$(readlink -m $(VERIFY_DIR)/equivalence),$(VERIFY_DIR)/equivalence_netlist.v,$(SYNTH_STAGES),$(RTL_FILES)) \
 	    || { echo "equivalence check failed, see $(VERIFY_DIR)/equivalence/run.log"; exit 1; }
+
+# ============================================================================
+# Equivalence of the control mutant hold_fall and the RTL
+# ============================================================================
+
+# The mutant copies the configuration on every held idle cycle instead of at
+# the HOLD fall. The target passes only on a proof, of the block by default
+# or of one module with MUTANT_TOP=rdoq_core_access.
+MUTANT_DIR   = $(VERIFY_DIR)/mutants
+MUTANT_CASES = tests/cases/mutants
+MUTANT_PATCH ?= $(MUTANT_CASES)/hold_fall.patch
+MUTANT_TOP   ?= rdoq
+
+# $(call mutant_run,patch,top,run name) gives the checker's exit status
+mutant_run = mkdir -p $(MUTANT_DIR)/$(3); \
+    $(call mutant_equivalence,$$(readlink -m $(MUTANT_DIR)/$(3)),$$(readlink -m $(1)),$(2)) \
+        > $(MUTANT_DIR)/$(3).log 2>&1; \
+    status=$$?; sed "s/^/  $(3): /" $(MUTANT_DIR)/$(3).log | cut -c1-240
+
+mutant-hold-fall: $(RTL_FILES) $(MUTANT_PATCH)
+	@$(call make_folder,$(MUTANT_DIR))
+	@$(call mutant_run,$(MUTANT_PATCH),$(MUTANT_TOP),$(notdir $(basename $(MUTANT_PATCH)))_$(MUTANT_TOP)); \
+	if [ $$status -eq 0 ]; then \
+	    echo "mutant-hold-fall: PASS, $(MUTANT_PATCH) proved equal at $(MUTANT_TOP)"; \
+	else \
+	    echo "mutant-hold-fall: FAIL, no proof (exit $$status), see $(MUTANT_DIR)"; exit 1; \
+	fi
+
+# A bad input, a mutant that copies in every cycle, must end with a
+# difference, and an equal rewrite of the HOLD fall must be proved
+mutant-hold-fall-cases: $(RTL_FILES)
+	@$(call make_folder,$(MUTANT_DIR))
+	@$(call mutant_run,$(MUTANT_CASES)/copy_always.patch,rdoq_core_access,copy_always); \
+	if [ $$status -ne 1 ]; then \
+	    echo "mutant-hold-fall-cases: FAIL, copy_always gave exit $$status, not a difference"; exit 1; \
+	fi
+	@$(call mutant_run,$(MUTANT_CASES)/hold_fall_rewritten.patch,rdoq,hold_fall_rewritten); \
+	if [ $$status -ne 0 ]; then \
+	    echo "mutant-hold-fall-cases: FAIL, the equal rewrite was not proved (exit $$status)"; exit 1; \
+	fi
+	@echo "mutant-hold-fall-cases: PASS, the bad mutant differs and the equal rewrite is proved"
