@@ -440,19 +440,20 @@ clocks, modes, budgets, throughput and latency are those of ``rdoq``, so a
 top can take either. It is built on the late kit update from its first
 synthesis, so its one database already has the update's bans and
 capacitance, and there is no ECO. The differences are listed below, from
-the release runs R11 and R16.
+the release run R11 for ``rdoq`` and the recorded
+sign-off run R20b for ``rdoq_s8`` (``runs/r20_recovery.rst``).
 
 =================================  ========================  ========================
-Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R16)
+Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R20b)
 =================================  ========================  ========================
 Survivors, SRAMs                   6, 16                     8, 20
 Kit                                as installed, then ECO    updated from the start
 Synthesized cells, registers       54,475, 6,034             75,991, 6,792
-Placed cells, no taps or fill      65,255                    95,572
+Placed cells, no taps or fill      65,255                    92,121
 Die                                428.382 x 108.810 um      473.148 x 119.880 um
-Setup at SS, hold at FF            +54.7 ps, +5.9 ps         +46.9 ps, +13.7 ps
-Hold on input ports at FF          +5.9 ps                   +38.9 ps
-SLVT share                         8.8%                      17.2%
+Setup at SS, hold at FF            +54.7 ps, +5.9 ps         +29.5 ps, +13.0 ps
+Hold on input ports at FF          +6.5 ps (R20)             +22.9 ps
+SLVT share                         8.8%                      3.2%
 Extraction                         kit's rules               update's rules
 Hand-off views                     ``build/rdoq/handoff/``   ``build/rdoq_s8/handoff/``
 =================================  ========================  ========================
@@ -490,7 +491,7 @@ rail is ``VSS``, and ``VDD`` drops 1.04%.
 =============================  ===========
 Figure                         ``rdoq_s8``
 =============================  ===========
-Power at the workload          152.6 mW
+Power at the workload          152.0 mW (R20b)
 of it, SRAMs                   131.8 mW
 Static drop, worst rail        1.22%
 =============================  ===========
@@ -523,3 +524,61 @@ with 171. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
 in ``rdoq``, ``scan_in[15]`` and ``scan_out[15]`` the fabric chain. The shift
 simulation passed through every chain of the final netlist in both clocks
 and each alone (R16).
+
+
+14. SLVT registers and clock gates
+==================================
+
+The kit update bans every SLVT gate of three or more inputs. The flow reads a
+gate as a combinational cell, so the SLVT scan flops and clock gates, which
+have four and three inputs, stay in both databases on the updated kit
+(specification, section 10). Their counts by master in the final DEFs, which
+``make strict-vt-timing`` also reports, are listed below: ``rdoq_eco`` as
+released in 1.1.2 (R18) and ``rdoq_s8`` of release 1.2 (R20). The recovery
+stage of ``rdoq_s8`` leaves every cell on a clock net at its voltage, so
+these cells keep the voltage that the repairs gave them. The one other SLVT
+flop of ``rdoq_s8`` in R18, a DFFHQNx1 without scan, had two inputs and fell
+under no reading of the rule.
+
+============================  ============  ===========
+Master                        ``rdoq_eco``  ``rdoq_s8``
+============================  ============  ===========
+ICGx5p33DC_ASAP7_75t_SL       1             11
+ICGx6p67DC_ASAP7_75t_SL       0             10
+ICGx8DC_ASAP7_75t_SL          116           95
+SDFHx1_ASAP7_75t_SL           84            395
+SDFHx2_ASAP7_75t_SL           22            293
+SDFHx3_ASAP7_75t_SL           1             11
+SDFHx4_ASAP7_75t_SL           119           284
+Clock gates                   117           116
+Scan flops                    226           983
+============================  ============  ===========
+
+An integrator with the stricter reading, which bans these cells too, knows
+its cost from ``make strict-vt-timing``. It swaps each of them for its LVT
+twin, of the same footprint and pins, on a loaded copy of a database and
+times it before and after, one corner a session. ``STRICT_VT_LAYOUT``,
+``STRICT_VT_SLOW_SPEF`` and ``STRICT_VT_FAST_SPEF`` name the database and
+its parasitics, by default the level's final database and hand-off SPEF. The
+figures are listed below, before and after the swap, for ``rdoq_eco`` on
+R18's database and sign-off SPEF and for ``rdoq_s8`` on R20's final database
+and its sign-off extraction.
+
+==================================  ================  ================
+Figure                              ``rdoq_eco``      ``rdoq_s8``
+==================================  ================  ================
+Cells swapped to LVT                343               1,099
+Worst setup of core_clk at SS       +45.1 / +41.4 ps  +29.6 / +0.2 ps
+Worst hold of core_clk at FF        +13.0 / +13.0 ps  +13.1 / +13.9 ps
+Block leakage at SS, 100 C          3.065 / 2.950 mW  3.916 / 3.656 mW
+==================================  ================  ================
+
+No endpoint fails after the swap, but ``rdoq_s8`` keeps only 0.2 ps of
+setup slack, so an integrator with the stricter reading would need the
+recovery stage run again with these cells held at LVT. On R18's ``rdoq_s8``
+the same swap of 854 cells took setup from +46.1 to +27.6 ps. The setup
+figures before the swap lie 0.8 to 2.5 ps below the sign-off's. The
+sign-off reads a copy of the kit's sequential Liberty whose clock gates
+have no condition on their clock arc, and the worst paths pass through a
+clock gate, which is the likely cause but was not checked further. Leakage
+at TT was not measured here.

@@ -723,6 +723,26 @@ Total                                   1,181 ps
 Margin against 1,212 ps                 31 ps
 ======================================  ===========
 
+From release 1.2 the flow of ``rdoq_s8`` estimates global routes at the
+capacitance that the sign-off extraction reads (0.923 of the kit's layer
+values). With it the gate reads +58.7 ps for the loop on placement estimates
+and +38.4 ps for the rate path of slot 2, and every group meets after the
+trial global route, the worst at +30.5 ps (``runs/r19_correlation.rst``).
+The routing stage repairs to 35 ps on those estimates, and a recovery stage
+then gives back all setup slack above 30 ps at SS by threshold voltage, on
+the sign-off extraction of the routes. The margins of the stages are listed
+below.
+
+==========================  ==============================  =========
+Stage of ``rdoq_s8``        Wires                           Setup
+==========================  ==============================  =========
+Placement                   placement estimate              60 ps
+Clock tree                  placement estimate              40 ps
+Routing                     global routes, capacitance      35 ps
+                            scaled to the extraction
+Recovery                    sign-off extraction             30 ps
+==========================  ==============================  =========
+
 
 9. Floorplan
 ============
@@ -849,6 +869,15 @@ script derives both from the installed kit, in the flow's RC and in the
 extraction rules. The ECO is a script on the frozen routed database. It replaces
 the banned cells, then repairs timing with at most 4% of the other instances
 changed, and moves no macro or pin.
+
+The SLVT rule names gates, and ``scripts/kit_update.py`` reads a gate as a
+combinational cell. SLVT registers and clock gates of three or more inputs
+(the scan flops SDFH and SDFL, the set and reset flop DFFASRHQN and the ICG
+clock gates) are therefore neither banned nor replaced, and the script lists
+them in its report. They are sequential cells in the kit's Liberty, not gates.
+Their counts in the released layouts, and the timing of
+``rdoq_s8`` with all of them in LVT, are given in the integration notes,
+section 14.
 
 The baseline uses the kit as installed, with one Vt rule of the update applied
 from the start. SLVT gates of three or more inputs are kept out of synthesis and

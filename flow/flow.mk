@@ -288,19 +288,22 @@ gate: $(PLACE_DB) scripts/gate_timing.tcl
 
 # The same worst setup endpoints of a sign-off run at each stage, each on
 # its own estimate: placement, the tree on placement wires, a trial global
-# route of the tree's database, the routed database on global routes, the
-# final extraction, and the sign-off itself
+# route of the tree's database, the routed database on global routes and,
+# ahead of a recovery stage, on the sign-off extraction, the final
+# extraction, and the sign-off itself
 CORRELATION_DIR     = $(BLOCK_DIR)/correlation
 CORRELATION_SIGNOFF ?= $(BUILD_DIR)/signoff/$(LEVEL)/timing/func/SS/sta.tsv
 CORRELATION_STAGES  = placement:$(PLACE_DB):placement tree:$(CTS_DB):tree groute:$(CTS_DB):global_route \
-                      routed:$(ROUTE_DB):global_route final:$(FINAL_DB):extracted
+                      routed:$(ROUTE_DB):global_route \
+                      $(if $(FINAL_SPEF),extracted:$(ROUTE_DB):extracted:$(FINAL_SPEF)) \
+                      final:$(FINAL_DB):extracted:$(BLOCK_DIR)/final/rdoq_final.spef
 
 correlation: $(FINAL_DB) scripts/stage_timing.tcl scripts/correlation.py
 	@$(call make_folder,$(CORRELATION_DIR))
 	@python3 scripts/correlation.py --select $(CORRELATION_SIGNOFF) --endpoints $(CORRELATION_DIR)/endpoints.txt
 	@for stage in $(CORRELATION_STAGES); do \
-	    IFS=: read -r name layout wires <<< "$$stage"; \
-	    LAYOUT=$$layout WIRES=$$wires SPEF=$(BLOCK_DIR)/final/rdoq_final.spef ENDPOINTS=$(CORRELATION_DIR)/endpoints.txt \
+	    IFS=: read -r name layout wires parasitics <<< "$$stage"; \
+	    LAYOUT=$$layout WIRES=$$wires SPEF=$$parasitics ENDPOINTS=$(CORRELATION_DIR)/endpoints.txt \
 	        REPORT=$(CORRELATION_DIR)/$$name.tsv $(call pnr,scripts/stage_timing.tcl,$(CORRELATION_DIR)/$$name.log) \
 	        || { tail -5 $(CORRELATION_DIR)/$$name.log; exit 1; }; \
 	done

@@ -55,6 +55,11 @@ not give.
    R18   release 1.1.2, baseline         sign-off     +54.7   0       +5.9   0         0    8891   r18_release
    R18   release 1.1.2, ECO              sign-off     +47.6   0       +12.9  0         0    8939   r18_release
    R18   release 1.1.2, S = 8            sign-off     +46.9   0       +13.7  0         0    12400  r18_release
+   R19   correlation of R18, S = 8       sign-off     +46.9   0       +13.7  0         0    12400  r19_correlation
+   R19   gate, corrected estimates       placement    +38.4   0       -      -         -    -      r19_correlation
+   R19   gate, corrected estimates       groute       +30.5   0       -      0         -    -      r19_correlation
+   R20   a: recovery, one slew miss      final        +29.6   0       +13.1  0         -    -      r20_recovery
+   R20   b: slew bound, recorded         sign-off     +29.5   0       +13.0  0         0    -      r20_recovery
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
@@ -67,3 +72,8 @@ R13 ran the testbench only. R14's figures are those of ``make gate`` on the
 placed layouts of ``rdoq_s8``: placement estimates, and a trial global route
 of the placed cells with ideal clocks; attempts 2 and 3 were built from
 trial copies of the working tree before their settings were committed.
+
+R19 read the layout of R18 stage by stage and built no layout; its gate rows
+come from ``make gate`` on the placed database of R20, whose stages up to
+routing R20a and R20b share. R20a's figures are the flow's final timing on
+the sign-off extraction.

@@ -37,17 +37,17 @@ rdoq_eco,workload_cycles_per_position,1.00054
 rdoq_s8,bench_latency_32x32_cycles,920
 rdoq_s8,bench_workload_cycles,33135
 rdoq_s8,bench_workload_positions,33117
-rdoq_s8,cell_area_um2,12400.2
+rdoq_s8,cell_area_um2,12148.9
 rdoq_s8,core_area_um2,55444.7
 rdoq_s8,die_area_um2,56721
 rdoq_s8,excepted_endpoints,754
 rdoq_s8,exceptions,26
-rdoq_s8,hold_slack_ns,0.013706
+rdoq_s8,hold_slack_ns,0.012992
 rdoq_s8,max_delays_ns,1.25
 rdoq_s8,period_ns,1.25
-rdoq_s8,power_mw,152.553
-rdoq_s8,setup_slack_ns,0.046923
+rdoq_s8,power_mw,152.021
+rdoq_s8,setup_slack_ns,0.029472
 rdoq_s8,synth_cells,75991
 rdoq_s8,timed_endpoints,31578
-rdoq_s8,wire_length_um,948043
+rdoq_s8,wire_length_um,925559
 rdoq_s8,workload_cycles_per_position,1.00054

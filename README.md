@@ -1,5 +1,10 @@
 # Dazaifu-RDOQ
 
+![Final layout of rdoq_s8](doc/rdoq_s8_layout_small.png)
+
+Final layout of `rdoq_s8` from run R20b (`runs/r20_recovery.rst`), made by
+`make picture-small LEVEL=rdoq_s8`; the full-size pictures are in `doc/`.
+
 Dazaifu-RDOQ is the AV1 trellis quantization block of a 4K video encoder.
 It takes one transform block at a time (4x4 to 32x32, every transform class,
 luma and chroma), walks it in reverse scan order with a fixed number of
@@ -23,7 +28,23 @@ which R17 recorded with the sign-off command. Release 1.0 (tag `v1.0`,
 commit 74edc9b) held `rdoq` and `rdoq_eco`, which 1.1 and later releases
 keep as released.
 
-![Layout of rdoq_s8](doc/rdoq_s8_layout.png)
+Work toward release 1.2 stands on `main` after the 1.1.2 record: `rdoq_s8`
+is rebuilt with timing that agrees from stage to stage
+(`runs/r19_correlation.rst`) and a threshold-voltage recovery stage
+(`runs/r20_recovery.rst`). Its recorded sign-off run R20b gave
+**SIGNOFF PASS** (28 checks passed; record not applicable under `--record`):
+setup at SS +29.5 ps, hold at FF +13.0 ps, `cell_area_um2` 12,148.9,
+`power_mw` 152.021, SLVT 3.2%, 92,121 placed cells, standard-cell leakage at
+TT 0.1703 mW against 0.2926 (block 2.7483 against 2.8706 mW), worst
+input-port hold at FF +22.9 ps. Release 1.2 was not made: its release run
+from a clean checkout was not run, so the table below stays that of 1.1.2
+and `rdoq` and `rdoq_eco` stay as released. The rebuilt `rdoq` and
+`rdoq_eco` gave synthesis netlists, floorplan and final DEFs equal byte for
+byte to R18's. The `hold_fall` control mutant is not equivalent (a core
+reset right after the address phase of the control write that clears HOLD
+tells them apart), and the locked bench does not catch it; the input-port
+hold of +38.9 ps claimed for 1.1 was not reproduced in a session of the
+fast corner alone (+18.1 ps on R18's layout).
 
 ## Targets and results
 
