@@ -440,11 +440,12 @@ clocks, modes, budgets, throughput and latency are those of ``rdoq``, so a
 top can take either. It is built on the late kit update from its first
 synthesis, so its one database already has the update's bans and
 capacitance, and there is no ECO. The differences are listed below, from
-the release run R11 for ``rdoq`` and the recorded
-sign-off run R20b for ``rdoq_s8`` (``runs/r20_recovery.rst``).
+the release run R11 for ``rdoq`` and the release run R21 for ``rdoq_s8``
+(``runs/r21_release.rst``), whose figures equal those of the recorded
+sign-off run R20b (``runs/r20_recovery.rst``).
 
 =================================  ========================  ========================
-Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R20b)
+Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R21)
 =================================  ========================  ========================
 Survivors, SRAMs                   6, 16                     8, 20
 Kit                                as installed, then ECO    updated from the start
@@ -485,13 +486,13 @@ M9 straps, 43 of ``VDD`` and 44 of ``VSS``, 1.6 um wide from y = 1.071 to
 specification's power per instance (8 x 4 + 8 x 3 + 2 x 6 + 2 x 9), against
 72 mW at six survivors; with the 45.8 mW that their Liberty views give at
 the workload, the SRAMs draw 131.8 mW. The figures of the sign-off on the
-bench's workload at the typical corner are listed below (R16); the worst
+bench's workload at the typical corner are listed below (R21); the worst
 rail is ``VSS``, and ``VDD`` drops 1.04%.
 
 =============================  ===========
 Figure                         ``rdoq_s8``
 =============================  ===========
-Power at the workload          152.0 mW (R20b)
+Power at the workload          152.0 mW
 of it, SRAMs                   131.8 mW
 Static drop, worst rail        1.22%
 =============================  ===========
@@ -500,19 +501,20 @@ Static drop, worst rail        1.22%
 -----------
 
 The register clock arrival of ``rdoq_s8`` is given below, from the clock
-report on its final layout (R16), late arrival with the 5% derate. Its
-SRAM clock pins arrive between 446.1 and 545.4 ps at SS and between 273.6
-and 339.3 ps at FF. The mean arrival that the port budgets count from is
-460.3 ps at SS and 292.5 ps at FF for ``core_clk``, and 138.5 and 80.0 ps for
-``fab_clk`` (``rdoq_slow_arrival.txt``, ``rdoq_fast_arrival.txt``).
+report on its final layout in the release run R21 (``runs/r21_release.rst``),
+late arrival with the 5% derate. Its SRAM clock pins arrive between 407.2
+and 498.9 ps at SS and between 250.7 and 301.7 ps at FF. The mean arrival
+that the port budgets count from is 458.8 ps at SS and 289.4 ps at FF for
+``core_clk``, and 132.6 and 81.1 ps for ``fab_clk``
+(``rdoq_slow_arrival.txt``, ``rdoq_fast_arrival.txt``).
 
 ==========  ======  ===============  ======  =========
 Clock       Corner  Least / most     Mean    Skew
 ==========  ======  ===============  ======  =========
-core_clk    SS      471.3 / 507.7    487.9   36.4 ps
-core_clk    FF      293.4 / 321.2    306.0   27.8 ps
-fab_clk     SS      146.9 / 149.7    148.5   2.8 ps
-fab_clk     FF      84.1 / 87.7      85.3    3.6 ps
+core_clk    SS      467.9 / 508.7    491.8   40.8 ps
+core_clk    FF      296.4 / 327.0    309.2   30.6 ps
+fab_clk     SS      140.4 / 148.0    142.6   7.5 ps
+fab_clk     FF      85.4 / 90.5      86.9    5.2 ps
 ==========  ======  ===============  ======  =========
 
 13.5 Test
@@ -523,7 +525,7 @@ flops each, balanced by count and ordered by place, and one of ``fab_clk``
 with 171. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
 in ``rdoq``, ``scan_in[15]`` and ``scan_out[15]`` the fabric chain. The shift
 simulation passed through every chain of the final netlist in both clocks
-and each alone (R16).
+and each alone (R21).
 
 
 14. SLVT registers and clock gates

@@ -59,7 +59,10 @@ not give.
    R19   gate, corrected estimates       placement    +38.4   0       -      -         -    -      r19_correlation
    R19   gate, corrected estimates       groute       +30.5   0       -      0         -    -      r19_correlation
    R20   a: recovery, one slew miss      final        +29.6   0       +13.1  0         -    -      r20_recovery
-   R20   b: slew bound, recorded         sign-off     +29.5   0       +13.0  0         0    -      r20_recovery
+   R20   b: slew bound, recorded         sign-off     +29.5   0       +13.0  0         0    12149  r20_recovery
+   R21   release 1.2, baseline           sign-off     +54.7   0       +5.9   0         0    8891   r21_release
+   R21   release 1.2, ECO                sign-off     +47.6   0       +12.9  0         0    8939   r21_release
+   R21   release 1.2, S = 8              sign-off     +29.5   0       +13.0  0         0    12149  r21_release
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the

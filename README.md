@@ -16,69 +16,59 @@ and 16 SRAM macros, `rdoq_eco`, the late kit update's ECO on it, and the
 derivative `rdoq_s8` with the planned eight survivors and 20 SRAMs, built on
 the updated kit from its first synthesis.
 
-This is release 1.1.2 (tag `v1.1.2`): the sources of commit 674c020, whose
-release run R18 signed off all three levels with one command from a clean
-checkout, and the records and this README added on top. Commit 674c020
-changes no source, layout input, constraint or sign-off configuration
-against 7a24143. Release 1.1.1 (tag `v1.1.1`, commit 7a24143, run R17)
-signed off `rdoq_s8` alone. Release 1.1 (tag `v1.1`, commit a912fc4, run
-R16) signed off `rdoq` and `rdoq_eco` and left `rdoq_s8` with one failed
+This is release 1.2 (tag `v1.2`): the sources of commit 0042e5f, whose
+release run R21 signed off all three levels with one command from a clean
+checkout, and the records and this README added on top. Release 1.2
+rebuilds `rdoq_s8` with timing that agrees from stage to stage
+(`runs/r19_correlation.rst`) and a threshold-voltage recovery stage
+(`runs/r20_recovery.rst`), on its released RTL, outline, pins, pin order and
+macro placement; `rdoq` and `rdoq_eco` are rebuilt to the same synthesis
+netlists and final DEFs, byte for byte, as in release 1.1.2. Release 1.1.2
+(tag `v1.1.2`, commit 674c020, run R18) signed off the three levels with
+one command, `rdoq_s8` as first closed. Release 1.1.1 (tag `v1.1.1`, commit 7a24143, run
+R17) signed off `rdoq_s8` alone. Release 1.1 (tag `v1.1`, commit a912fc4,
+run R16) signed off `rdoq` and `rdoq_eco` and left `rdoq_s8` with one failed
 item, four figures of its constraint audit missing from `runs/signoff.csv`,
 which R17 recorded with the sign-off command. Release 1.0 (tag `v1.0`,
 commit 74edc9b) held `rdoq` and `rdoq_eco`, which 1.1 and later releases
 keep as released.
 
-Work toward release 1.2 stands on `main` after the 1.1.2 record: `rdoq_s8`
-is rebuilt with timing that agrees from stage to stage
-(`runs/r19_correlation.rst`) and a threshold-voltage recovery stage
-(`runs/r20_recovery.rst`). Its recorded sign-off run R20b gave
-**SIGNOFF PASS** (28 checks passed; record not applicable under `--record`):
-setup at SS +29.5 ps, hold at FF +13.0 ps, `cell_area_um2` 12,148.9,
-`power_mw` 152.021, SLVT 3.2%, 92,121 placed cells, standard-cell leakage at
-TT 0.1703 mW against 0.2926 (block 2.7483 against 2.8706 mW), worst
-input-port hold at FF +22.9 ps. Release 1.2 was not made: its release run
-from a clean checkout was not run, so the table below stays that of 1.1.2
-and `rdoq` and `rdoq_eco` stay as released. The rebuilt `rdoq` and
-`rdoq_eco` gave synthesis netlists, floorplan and final DEFs equal byte for
-byte to R18's. The `hold_fall` control mutant is not equivalent (a core
-reset right after the address phase of the control write that clears HOLD
-tells them apart), and the locked bench does not catch it; the input-port
-hold of +38.9 ps claimed for 1.1 was not reproduced in a session of the
-fast corner alone (+18.1 ps on R18's layout).
-
 ## Targets and results
 
 The table gives each target of the specification and its limits
 (`signoff/rdoq.limits.toml`, `signoff/rdoq_s8.limits.toml`) against the
-figures measured in the release run R18 (`runs/r18_release.rst`): from a
-clean checkout of commit 674c020 with an empty build folder,
+figures measured in the release run R21 (`runs/r21_release.rst`): from a
+clean checkout of commit 0042e5f with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release` built the three layouts and their
 views, ran the project's own checks and the ECO check, and ran
 `signoff run --release` on `signoff/rdoq.toml`, `signoff/rdoq_eco.toml` and
-`signoff/rdoq_s8.toml`, one after another, in 139 minutes. The three
+`signoff/rdoq_s8.toml`, one after another, in 165 minutes. The three
 levels gave **SIGNOFF PASS** (`rdoq` 29, `rdoq_eco` 30 and `rdoq_s8` 29
 checks passed), with every recorded figure within the record check's
-bounds. The three final DEFs and both synthesis netlists are equal byte for
-byte to those of R16, and `rdoq_s8`'s DEF to R17's, so the figures equal
-theirs; `rdoq` and `rdoq_eco` keep R11's apart from the latency that the
-worst-case run measures.
+bounds. The final DEFs of `rdoq` and `rdoq_eco` and both synthesis netlists
+are equal byte for byte to those of R18, so their figures equal R18's and
+R11's apart from the latency that the worst-case run measures; `rdoq_s8`'s
+figures equal those of its recorded sign-off run R20b.
 
-| Target | Limit | `rdoq` (R18) | `rdoq_eco` (R18) | `rdoq_s8` (R18) |
+| Target | Limit | `rdoq` (R21) | `rdoq_eco` (R21) | `rdoq_s8` (R21) |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +46.9 ps |
-| Hold at FF | slack >= 0 | +5.9 ps | +12.95 ps | +13.7 ps |
-| fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +975 ps) | met (shift setup +967 ps) | met (shift setup +783 ps) |
+| core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +29.5 ps (1.1.2: +46.9 ps) |
+| Hold at FF | slack >= 0 | +5.9 ps | +12.95 ps | +13.0 ps (1.1.2: +13.7 ps) |
+| fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +975 ps) | met (shift setup +967 ps) | met (shift setup +759 ps) |
 | Throughput | 1.02 cycles a position (e + 2 a block) | 1.0005 (33,135 cycles for 33,117 positions) | 1.0005 | 1.0005 (the same counts) |
 | 32x32 latency, last coefficient to last level, worst case | 2,100 cycles | 2,082 cycles (full block behind a full block at the full input rate) | 2,082 cycles | 2,082 cycles |
-| Instances | about 50,000; at most 100,000 | 54,475 synthesized, 65,255 placed (no taps or fill) | 65,370 placed | 75,991 synthesized, 95,572 placed |
+| Instances | about 50,000; at most 100,000 | 54,475 synthesized, 65,255 placed (no taps or fill) | 65,370 placed | 75,991 synthesized, 92,121 placed (1.1.2: 95,572) |
 | SRAMs | 2 x SURVIVORS + 4 | 16 at SURVIVORS = 6 | 16 | 20 at SURVIVORS = 8 |
-| Die area | `rdoq`: at most 46,613 um2; `rdoq_s8`: no limit yet | 46,612 um2 (428.382 x 108.810 um) | the same outline and pins | 56,721 um2 (473.148 x 119.880 um), frozen |
-| Starting utilization | 48% | 48.35% at floorplan, 52.4% final | 52.5% final | 48.34% at floorplan, 53.2% final |
-| SLVT share | at most 25% of instances | 8.8% | 8.8% | 17.2% |
+| Die area | `rdoq`: at most 46,613 um2; `rdoq_s8`: at most 56,721 um2, its frozen outline | 46,612 um2 (428.382 x 108.810 um) | the same outline and pins | 56,721 um2 (473.148 x 119.880 um), frozen |
+| Starting utilization | 48% | 48.35% at floorplan, 52.4% final | 52.5% final | 48.34% at floorplan, 52.7% final |
+| SLVT share | at most 25% of instances | 8.8% | 8.8% | 3.2% (1.1.2: 17.2%) |
+| Leakage at TT on the workload's activity | 1.2: 15% below 1.1.2 | 2.206 mW | 2.207 mW | block 2.748 mW (1.1.2: 2.871, 4.3% lower, pending), standard cells 0.170 mW (1.1.2: 0.293, 41.8% lower) |
+| Worst input-port hold at FF (own check, fast corner alone) | 1.2: at least 20 ps at `rdoq_s8` | +6.5 ps | - | +22.9 ps (1.1.2: +18.1 ps) |
+| Power at the workload | 1.2: at most 152.553 mW at `rdoq_s8` | 123.2 mW | 123.6 mW | 152.0 mW (1.1.2: 152.6 mW) |
 | Routing layers | signals to M7, power on M8 and M9 | met | met | met |
 | Static IR drop | 2.5% per rail | 1.20% | 1.20% | 1.22% (`VSS`), 1.04% (`VDD`) |
 | Scan | 16 chains of at most 500 flops | 16 chains of 171 to 390, shift simulated through all | shift simulated through all | 15 chains of 440 or 441 and one of 171, shift simulated through all |
-| core_clk skew at the registers | 62.5 ps (5% of the period) | 43.0 ps (sign-off), 42.7 ps (own clock report at SS) | 43.8 ps (sign-off) | 36.4 ps (own clock report at SS), 27.8 ps at FF |
+| core_clk skew at the registers | 62.5 ps (5% of the period) | 43.0 ps (sign-off), 42.7 ps (own clock report at SS) | 43.8 ps (sign-off) | 40.8 ps (own clock report at SS), 30.6 ps at FF |
 | Banned cells of the kit update | none in the updated databases | - | 0 | 0 (dont_use from the first synthesis) |
 | DRC, LVS | clean | 0 violations; LVS with the SRAMs as black boxes | the same | the same |
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.7% and 99.4% | 99.7% and 99.4% |
@@ -86,6 +76,32 @@ worst-case run measures.
 | Late kit update ECO | no banned cell, at most 4% of other instances changed, nothing frozen moved | - | 2,540 banned buffers swapped in place, 115 added (budget 2,610), 0 moved, frozen 6 of 6 | no ECO: built on the update |
 
 ## State
+
+Closed in release 1.2:
+
+- The stages of `rdoq_s8` time against what the next one sees
+  (`runs/r19_correlation.rst`): global-route estimates take the sign-off
+  extraction's capacitance (0.923 of the kit update's), and the final
+  stage times the sign-off extraction, which it now matches within 0.3 ps
+  (29.6 against 29.5 ps in R20b).
+- A recovery stage swaps threshold voltage on paths with slack after the
+  routing repair (`flow/recover.tcl`, `runs/r20_recovery.rst`): SLVT from
+  17.2% to 3.2% of instances, standard-cell leakage at TT 41.8% lower,
+  3,451 fewer placed cells, cell area 12,148.9 against 12,400.2 um2, power
+  152.021 against 152.553 mW, setup +29.5 ps and hold +13.0 ps against
+  goals of +25 and +10 ps in `signoff/rdoq_s8.toml`.
+- `make cell-causes` and `make slvt-causes` sort the added cells and the
+  SLVT instances of each stage by cause (`runs/r20_recovery.rst`,
+  section 3).
+- `make port-hold` measures the input-port hold in a session of the fast
+  corner alone and fails under 20 ps at `rdoq_s8`: +22.9 ps.
+- The README opens with a small layout picture (`make picture-small`).
+- The specification (section 10) states that the kit update's ban of SLVT
+  gates of three or more inputs is read as sparing registers and clock
+  gates; the integration notes (section 14) give their counts and the
+  timing of `rdoq_s8` with them swapped to LVT (`make strict-vt-timing`).
+- `rdoq` and `rdoq_eco` are unchanged: the release run rebuilt them to the
+  same synthesis netlists and final DEFs, byte for byte, as R18.
 
 Closed in release 1.1.2:
 
@@ -127,8 +143,10 @@ Closed in release 1.1:
   (`flow/level_rdoq.mk`, `flow/level_rdoq_s8.mk`); `rdoq` keeps its frozen
   values.
 - `rdoq_s8`'s scan chains are balanced by count (15 of 440 or 441 and the
-  fabric chain of 171), hold keeps +38.9 ps or more on every input port (R15d), and
-  SLVT stays at 17.2%.
+  fabric chain of 171), and SLVT stays at 17.2%. The input-port hold of
+  +38.9 ps that R15d gave came from a session with both corners loaded; a
+  session of the fast corner alone read +18.1 ps on that layout
+  (`runs/r20_recovery.rst`, section 2).
 - The ECO's own targets are goals in `signoff/rdoq_eco.toml` (cells changed
   beyond the banned swaps at most 2,610, no cell moved), and
   `scripts/eco_check.py` keeps only the banned-cell counts that the figures
@@ -137,26 +155,43 @@ Closed in release 1.1:
 
 Still open:
 
-- The timing gate of `rdoq_s8` was missed after three attempts: the survivor
-  loop keeps +31.2 ps at placement against 60 and misses by 15.0 ps after a
-  trial global route with ideal clocks (`runs/r14_gate_s8.rst`,
-  `signoff/pending`). The routed layout closes with its clock tree.
+- The timing gate of `rdoq_s8` stays missed after three attempts and a
+  rerun with the corrected estimates: the survivor loop keeps +58.7 ps at
+  placement against 60, while after a trial global route every group meets
+  (worst +30.5 ps) (`runs/r19_correlation.rst`, `signoff/pending`). Gaps of
+  more than 10 ps remain between placement and the tree and between the
+  tree and global route, explained in that record; the placement estimate
+  was not calibrated.
+- The leakage of the whole `rdoq_s8` block at TT falls 4.3%, not 15%: the
+  SRAMs' 2.578 mW are 89.8% of it and no layout change reaches them
+  (`signoff/pending`). The standard cells' leakage falls 41.8%.
+- The recovery stage keeps registers and clock gates at their voltage
+  (983 SLVT scan flops and 116 SLVT clock gates in `rdoq_s8`); with them
+  at LVT, setup keeps +0.2 ps (`doc/integration.rst`, section 14). Its
+  LVT-to-RVT rounds kept 759 cells only. A scan stitch that keeps each hop
+  on one clock leaf was not tried.
 - One mutant survives at eight survivors, bit 17 of the majority in the
   second carry-save stage of a rate choice (`rtl/rdoq_carry_save.v`,
   line 18). The term it drops is the AND of the level code's bits 4 and 3,
   which `make level-code` shows never both set over all 16,384 levels
   (`tests/level_code/`); that the code register between them passes only
   the level code's outputs rests on reading `rtl/rdoq_trellis.v`, and its
-  value before the first pipe clock is not covered. One mutant in control
-  survives at both levels (`rtl/rdoq_core_access.v`, `hold_fall`), judged
-  equivalent by reasoning only, without a proof (`runs/r13_bench_s8.rst`).
+  value before the first pipe clock is not covered.
+- One mutant in control survives at both levels (`rtl/rdoq_core_access.v`,
+  `hold_fall`). It is not equivalent: the equivalence checker's module
+  target gives a counterexample, a core reset right after the address
+  phase of the control write that clears HOLD, and its proof on the whole
+  block was undecided (`make mutant-hold-fall`, `tools/README.rst`).
+  The locked bench does not catch it.
 - A data phase of the slave that is open while both resets are asserted
   ends with OKAY, so such a write is lost without an ERROR
   (`doc/interface.rst`, section 9).
 - The coefficient port takes the beats of the block that the trellis is
   walking at most every other cycle (no throughput is lost).
 - Scan-shift hold buffers of `rdoq` (1,215) were not reduced
-  (`runs/r08_added_cells.rst`).
+  (`runs/r08_added_cells.rst`). The fix of the final stage's timing on the
+  sign-off extraction is noted for a later release of `rdoq`, whose flow
+  stays as released.
 - Paths through the SRAMs rest on their typical-only timing views with a
   10% derate, and LVS takes the SRAMs as black boxes, so those figures are
   estimates.
@@ -217,7 +252,7 @@ counts as signed off.
 
 CI leaves out for `rdoq_s8` what it runs for `rdoq` beyond the above:
 coverage and mutants, the equivalence of the placed netlist, the scan shift
-and four-state simulations; `make signoff` runs them all, and R13 and R18
+and four-state simulations; `make signoff` runs them all, and R13 and R21
 give their results at eight survivors.
 
 `.ci/run` installs what it uses and calls `make test`; with an empty
