@@ -284,3 +284,8 @@ registry install for an interpreter that does not see them. With that
 20-minute aim, while the sign-off of ``rdoq_s8`` ran its constraint audit
 beside it; its bad inputs (level code, views, ECO check, layout cases)
 failed as expected.
+
+After the record was committed (commit bd23e5c, tag ``v1.2``), ``.ci/run``
+ran on a clean clone of that commit in the same empty environment with an
+empty ``HOME``, with nothing else running on the machine. It passed in 587
+seconds, under the 20-minute aim, and its bad inputs failed as expected.

@@ -255,8 +255,9 @@ coverage and mutants, the equivalence of the placed netlist, the scan shift
 and four-state simulations; `make signoff` runs them all, and R13 and R21
 give their results at eight survivors.
 
-`.ci/run` installs what it uses and calls `make test`; with an empty
-environment and an empty `HOME`, on a clean clone of commit f4e0ce6, it
-passed in 587 seconds (`runs/r18_release.rst`, section 6).
+`.ci/run` installs what it uses, `pytest` from the system's packages
+among them, and calls `make test`; with an empty environment (a `PATH` of
+the system's folders only) and an empty `HOME`, on a clean clone of commit
+bd23e5c, it passed in 587 seconds (`runs/r21_release.rst`, section 6).
 
 `build/` is a link to a folder under `/var/cache`, made by hand or by CI.
