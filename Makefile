@@ -24,12 +24,13 @@ SIGNOFF_DIR    = build/signoff
 test:
 	@$(MAKE) --no-print-directory -j 2 test-rdoq test-s8
 
-test-rdoq: model-test vectors-check signoff-ci ci-flow equivalence scan-sim xprop level-code level-code-cases early check-views-cases eco-check-cases
+test-rdoq: model-test vectors-check signoff-ci bench ci-flow equivalence scan-sim xprop level-code level-code-cases early check-views-cases eco-check-cases
 
-# rdoq_s8 in CI: its lock, design and bench checks, the flow to the stitched
-# first placement with the layout targets, and the early sign-off on it
+# rdoq_s8 in CI: its lock, design and bench checks, the project's own bench,
+# the flow to the stitched first placement with the layout targets, and the
+# early sign-off on it
 test-s8:
-	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 signoff-ci-s8 ci-flow early
+	@$(MAKE) --no-print-directory LEVEL=rdoq_s8 signoff-ci-s8 bench ci-flow early
 
 model-test:
 	python3 -m pytest -q model/
@@ -37,8 +38,13 @@ model-test:
 vectors-check:
 	python3 tests/cases/generate.py --check
 
+# The project's own bench, with the design probes that the sign-off's bench
+# leaves out (throughput of every block, the crossing monitor), at the level's
+# survivor count
+BENCH_SURVIVORS = $(patsubst RDOQ_SURVIVORS=%,%,$(filter RDOQ_SURVIVORS=%,$(LEVEL_DEFINES)))
+
 bench:
-	bash tb/run_bench.sh build/bench
+	SURVIVORS=$(BENCH_SURVIVORS) bash tb/run_bench.sh $(BUILD_DIR)/bench_$(LEVEL)
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_DIR)/ci
@@ -66,6 +72,7 @@ picture-final: $(FINAL_DB)
 own-checks: $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BLOCK_DIR)/final/rdoq_final.v || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory bench                                             || failed="$$failed bench"; \
 	$(MAKE) --no-print-directory xprop                                             || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory level-code                                        || failed="$$failed level-code"; \
 	$(MAKE) --no-print-directory check-layout check-place                          || failed="$$failed layout"; \

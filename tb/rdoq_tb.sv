@@ -54,6 +54,7 @@ module rdoq_tb;
     localparam HOOK_CORE_PULSE_ON_ACCEPT  = 4;
     localparam HOOK_FAB_RESET_ON_ACCEPT   = 5;
     localparam HOOK_BOTH_RESETS_ON_ACCEPT = 6;
+    localparam HOOK_FAB_PULSE_TIMED       = 7;
 
     // Outputs of a domain are 0 after this edge of its clock from the fall
     // of its raw reset.  Raw resets pulled low by a hook stay low for the
@@ -800,6 +801,121 @@ module rdoq_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Design probes
+    // ------------------------------------------------------------------------
+    // The throughput check and the crossing monitor read signals inside the
+    // design.  Only an RTL build that defines RDOQ_TB_PROBES has them, as
+    // tb/run_bench.sh does; a netlist has no such names.  The runs that need
+    // them fail in a build without them.
+`ifdef RDOQ_TB_PROBES
+    localparam bit PROBES = 1'b1;
+`else
+    localparam bit PROBES = 1'b0;
+`endif
+
+    // Trellis block starts
+    // A block starts in the cycle in which the walker consumes its header and
+    // starts its initial step.  stream_start clears the list.
+    int        start_count;
+    int        start_cycle [0:MAX_BLOCKS-1];
+    bit        start_unknown;
+
+    initial begin
+        start_count   = 0;
+        start_unknown = 1'b0;
+    end
+
+`ifdef RDOQ_TB_PROBES
+    always @(posedge core_clk) begin
+        if (core_checks_on && !core_in_reset) begin
+            if ($isunknown(dut.u_trellis.header_consume)) begin
+                start_unknown = 1'b1;
+            end else if (dut.u_trellis.header_consume) begin
+                if (start_count < MAX_BLOCKS)
+                    start_cycle[start_count] = core_cycle;
+                start_count = start_count + 1;
+            end
+        end
+    end
+`endif
+
+    // Fabric-to-core crossing monitor
+    // The core loads the access word and its fields from the AHB slave's
+    // outputs on the rising edge of the synchronized request, and copies the
+    // configuration when it sees HOLD fall.  These signals are held static
+    // while they cross (interface section 7): each must have been unchanged
+    // for two core_clk periods before the core edge that samples it.
+    real       wdata_changed;
+    real       write_changed;
+    real       kind_changed;
+    real       high_changed;
+    real       index_changed;
+    real       threshold_changed;
+    real       bit_cost_changed;
+    real       dist_shift_changed;
+    int        access_loads;
+    int        config_copies;
+    real       config_margin;
+
+    initial begin
+        wdata_changed      = -1.0e9;
+        write_changed      = -1.0e9;
+        kind_changed       = -1.0e9;
+        high_changed       = -1.0e9;
+        index_changed      = -1.0e9;
+        threshold_changed  = -1.0e9;
+        bit_cost_changed   = -1.0e9;
+        dist_shift_changed = -1.0e9;
+        access_loads       = 0;
+        config_copies      = 0;
+        config_margin      = 0.0;
+    end
+
+    task automatic check_static(input string name, input real changed, input string load);
+        if ($realtime - changed < 2.0 * clock_period)
+            flow_error($sformatf("crossing: %s changed at %0.3f ns, %0.3f ns before the %s at the core_clk edge at %0.3f ns, less than two core_clk periods (%0.3f ns)",
+                                 name, changed, $realtime - changed, load, $realtime, 2.0 * clock_period));
+    endtask
+
+`ifdef RDOQ_TB_PROBES
+    // Event waits in processes of their own: the simulator takes an always
+    // block with a sensitivity list but no edge as combinational logic and
+    // would not run it on a change.
+    initial forever begin @(dut.u_ahb.access_wdata); wdata_changed      = $realtime; end
+    initial forever begin @(dut.u_ahb.access_write); write_changed      = $realtime; end
+    initial forever begin @(dut.u_ahb.access_kind);  kind_changed       = $realtime; end
+    initial forever begin @(dut.u_ahb.access_high);  high_changed       = $realtime; end
+    initial forever begin @(dut.u_ahb.access_index); index_changed      = $realtime; end
+    initial forever begin @(dut.u_ahb.threshold);    threshold_changed  = $realtime; end
+    initial forever begin @(dut.u_ahb.bit_cost);     bit_cost_changed   = $realtime; end
+    initial forever begin @(dut.u_ahb.dist_shift);   dist_shift_changed = $realtime; end
+
+    always @(posedge core_clk) begin : crossing
+        real latest;
+        if (core_checks_on && dut.u_access.start === 1'b1) begin
+            access_loads = access_loads + 1;
+            check_static("u_ahb.access_wdata", wdata_changed, "access register load");
+            check_static("u_ahb.access_write", write_changed, "access register load");
+            check_static("u_ahb.access_kind",  kind_changed,  "access register load");
+            check_static("u_ahb.access_high",  high_changed,  "access register load");
+            check_static("u_ahb.access_index", index_changed, "access register load");
+        end
+        if (core_checks_on && dut.u_access.hold_fall === 1'b1) begin
+            config_copies = config_copies + 1;
+            latest = threshold_changed;
+            if (bit_cost_changed > latest)
+                latest = bit_cost_changed;
+            if (dist_shift_changed > latest)
+                latest = dist_shift_changed;
+            config_margin = $realtime - latest;
+            check_static("u_ahb.threshold",  threshold_changed,  "configuration copy");
+            check_static("u_ahb.bit_cost",   bit_cost_changed,   "configuration copy");
+            check_static("u_ahb.dist_shift", dist_shift_changed, "configuration copy");
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------------
     // Vector loading
     // ------------------------------------------------------------------------
     function automatic bit file_exists(input string path);
@@ -1017,6 +1133,22 @@ module rdoq_tb;
 
     initial drive_delay = 0.25;
 
+    // Timed fabric reset pulse of HOOK_FAB_PULSE_TIMED: fab_rst_n falls
+    // timed_fall_ns after the edge that samples the address phase of transfer
+    // timed_index, later than drive_delay, and stays low for timed_low_ns.
+    // timed_edge_time is the time of that edge.
+    int  timed_index;
+    real timed_fall_ns;
+    real timed_low_ns;
+    real timed_edge_time;
+
+    initial begin
+        timed_index     = 0;
+        timed_fall_ns   = 1.0;
+        timed_low_ns    = 3.0;
+        timed_edge_time = 0.0;
+    end
+
     // A sequence of transfers is issued back to back; each address phase is
     // presented while the previous transfer is in its data phase.
     int        transfer_count;
@@ -1216,6 +1348,17 @@ module rdoq_tb;
                     pulse_resets(1'b0, 1'b1);
                 if (hook == HOOK_BOTH_RESETS_ON_ACCEPT && address_index == 0)
                     pulse_resets(1'b1, 1'b1);
+                if (hook == HOOK_FAB_PULSE_TIMED && address_index == timed_index) begin
+                    timed_edge_time = $realtime - drive_delay;
+                    fork
+                        begin
+                            #(timed_fall_ns - drive_delay);
+                            fab_rst_n = 1'b0;
+                            #(timed_low_ns);
+                            fab_rst_n = 1'b1;
+                        end
+                    join_none
+                end
                 ahb_hwdata    = transfer_write[address_index] ? transfer_wdata[address_index] : 32'd0;
                 data_index    = address_index;
                 address_index = address_index + 1;
@@ -1374,6 +1517,8 @@ module rdoq_tb;
         source_random       = random_input;
         source_enable       = 1'b1;
         source_request      = source_request + 1;
+        start_count         = 0;
+        start_unknown       = 1'b0;
         @(posedge core_clk);
         @(posedge core_clk);
     endtask
@@ -1436,6 +1581,81 @@ module rdoq_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Trellis throughput
+    // ------------------------------------------------------------------------
+    // With coef_valid and lvl_ready high throughout, block k of a segment
+    // takes cycles_k = start(k+1) - start(k), at most e + 2.  A wait of a
+    // block for ring room falls in the cycles of the block ahead.  The worst
+    // cycles of a full 32x32 block with a full block behind it are printed as
+    // a figure.  The plusarg +throughput_list prints every block.
+    int full_pair_worst;
+    bit throughput_list;
+
+    initial begin
+        full_pair_worst = -1;
+        throughput_list = $test$plusargs("throughput_list");
+    end
+
+    task automatic check_throughput(input int bank);
+        int  blocks;
+        int  e;
+        int  cycles;
+        int  bound;
+        int  excess;
+        int  worst_excess;
+        int  worst_block;
+        int  over;
+        int  checked;
+        bit  full_pair;
+
+        blocks = block_count[bank];
+        if (!PROBES) begin
+            flow_error($sformatf("%s: the throughput check needs the design probes of a build with RDOQ_TB_PROBES",
+                                 bank_name[bank]));
+        end else if (start_unknown) begin
+            flow_error($sformatf("%s: the trellis header consume was unknown", bank_name[bank]));
+        end else if (start_count != blocks || blocks > MAX_BLOCKS) begin
+            flow_error($sformatf("%s: the probe saw %0d block starts for %0d blocks", bank_name[bank],
+                                 start_count, blocks));
+        end else if (blocks < 2) begin
+            flow_error($sformatf("%s: no block with a next block to check", bank_name[bank]));
+        end else begin
+            worst_excess = -(1 << 30);
+            worst_block  = -1;
+            over         = 0;
+            checked      = 0;
+            for (int k = 0; k + 1 < blocks; k++) begin
+                e         = block_end[bank][k];
+                cycles    = start_cycle[k + 1] - start_cycle[k];
+                full_pair = block_is_32x32[bank][k] && block_is_32x32[bank][k + 1]
+                         && e == 1024 && block_end[bank][k + 1] == 1024;
+                bound     = e + 2;
+                if (full_pair && cycles > full_pair_worst)
+                    full_pair_worst = cycles;
+                excess = cycles - (e + 2);
+                if (excess > worst_excess) begin
+                    worst_excess = excess;
+                    worst_block  = k;
+                end
+                checked++;
+                if (throughput_list)
+                    $display("%s: block %0d (e = %0d) starts at cycle %0d and takes %0d trellis cycles, bound %0d",
+                             bank_name[bank], k, e, start_cycle[k] - start_cycle[0], cycles, bound);
+                if (cycles > bound) begin
+                    over++;
+                    if (over <= 4)
+                        flow_error($sformatf("%s: block %0d (e = %0d) took %0d trellis cycles, bound %0d",
+                                             bank_name[bank], k, e, cycles, bound));
+                    else
+                        flow_errors = flow_errors + 1;
+                end
+            end
+            $display("%s: trellis throughput of %0d blocks checked, worst cycles - (e + 2) %0d at block %0d (e = %0d), %0d over their bound",
+                     bank_name[bank], checked, worst_excess, worst_block, block_end[bank][worst_block], over);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
     task automatic reset_both();
@@ -1483,6 +1703,11 @@ module rdoq_tb;
             segment_folder = "";
     endfunction
 
+    // Runs that check the trellis throughput of every segment
+    bit throughput_run;
+
+    initial throughput_run = 1'b0;
+
     // One segment after another, reloading the tables between them
     task automatic run_segments(input int random_input, input int output_mode, input bit figures);
         int expected_fallback;
@@ -1494,6 +1719,8 @@ module rdoq_tb;
             configure(n % 2);
             stream_start(n % 2, random_input, output_mode);
             stream_wait(stream_limit(n % 2, random_input != 0 || output_mode != SINK_READY), bank_name[n % 2]);
+            if (throughput_run)
+                check_throughput(n % 2);
             if (output_mode == SINK_READY && random_input == 0)
                 collect_latency(n % 2);
             if (figures && n == 0)
@@ -1945,6 +2172,206 @@ module rdoq_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Fabric reset edge run
+    // ------------------------------------------------------------------------
+    localparam        EDGE_WORD       = 77;
+    localparam [31:0] EDGE_LO         = 32'hF0101ACB;
+    localparam [31:0] EDGE_HI         = 32'h4DFC78F9;
+    localparam [19:0] EDGE_THRESHOLD  = 20'hA5A5A;
+    localparam [15:0] EDGE_BIT_COST   = 16'hC3C3;
+    localparam [3:0]  EDGE_DIST_SHIFT = 4'h6;
+
+    // Assertion edge of the fabric reset, by the bench's synchronizer model,
+    // and last rise of the slave's request
+    real fab_assert_time;
+    real request_rise_time;
+
+    initial begin
+        fab_assert_time   = 0.0;
+        request_rise_time = 0.0;
+    end
+
+    always @(negedge fab_stage2)
+        fab_assert_time = $realtime;
+
+`ifdef RDOQ_TB_PROBES
+    always @(posedge dut.u_ahb.request)
+        request_rise_time = $realtime;
+`endif
+
+    // The timed reset must assert on the second fabric edge after its fall
+    task automatic check_assert_edge(input string where, input real expected);
+        if (fab_assert_time < expected - 0.01 || fab_assert_time > expected + 0.01)
+            flow_error($sformatf("%s: the fabric reset asserted at %0.3f ns, not on the edge at %0.3f ns",
+                                 where, fab_assert_time, expected));
+    endtask
+
+    // LO_HOLD against a fabric reset
+    // A RANGE_LO write, then the RANGE_HI write of the same word, whose address
+    // phase is sampled on the edge that ends the LO write's data phase.
+    // fab_rst_n falls fall_ns after that edge and rises 3 ns later.  An
+    // end-of-block read gap cycles ahead, whose acknowledge is still high
+    // when gap is 0, holds the HI write's request back by one edge, so that
+    // the request rises on or before the edge where the reset asserts.  The
+    // core may still complete the HI write, so the word reads either its old
+    // value or both new halves.
+    task automatic lo_hold_reset_point(input int gap, input real fall_ns);
+        reg [31:0] old_lo;
+        reg [31:0] old_hi;
+        reg [31:0] lo;
+        reg [31:0] hi;
+        bit        lo_error;
+        bit        hi_error;
+        real       fabric_period;
+        string     where;
+        string     outcome;
+        string     request;
+
+        fabric_period = 2.0 * clock_period;
+        old_lo = low_half(0, RANGE_LINE + 4 * EDGE_WORD);
+        old_hi = high_half(0, RANGE_LINE + 4 * EDGE_WORD);
+        where  = $sformatf("reset_fab_edges LO_HOLD, gap %0d, fab_rst_n falling %0.3f ns after the HI address phase",
+                           gap, fall_ns);
+
+        hold_and_wait_idle(where);
+        transfer_clear();
+        add_write(ADDR_RANGE + 16'(8 * EDGE_WORD),     old_lo, RESP_OKAY);
+        add_write(ADDR_RANGE + 16'(8 * EDGE_WORD + 4), old_hi, RESP_OKAY);
+        ahb_execute(HOOK_NONE);
+
+        transfer_clear();
+        add_read(ADDR_EOB, RESP_OKAY, {16'd0, table_words[0][EOB_LINE]}, 32'hFFFFFFFF);
+        for (int i = 0; i < gap; i++)
+            transfer_add(1'b0, HTRANS_IDLE, 1'b0, 16'd0, 3'd2, 32'd0, RESP_ANY, READ_NONE, 32'd0, 32'd0);
+        add_write(ADDR_RANGE + 16'(8 * EDGE_WORD),     EDGE_LO, RESP_OKAY);
+        add_write(ADDR_RANGE + 16'(8 * EDGE_WORD + 4), EDGE_HI, RESP_ANY);
+        timed_index   = gap + 2;
+        timed_fall_ns = fall_ns;
+        timed_low_ns  = 3.0;
+        ahb_execute(HOOK_FAB_PULSE_TIMED);
+        repeat (8) @(posedge fab_clk);
+        check_assert_edge(where, timed_edge_time + 2.0 * fabric_period);
+        request = "no request raised";
+        if (PROBES && request_rise_time > timed_edge_time)
+            request = $sformatf("request raised on the edge %0d from the reset's assertion edge",
+                                $rtoi((request_rise_time - fab_assert_time) / fabric_period
+                                      + ((request_rise_time >= fab_assert_time) ? 0.5 : -0.5)));
+
+        hold_and_wait_idle(where);
+        ahb_read(ADDR_RANGE + 16'(8 * EDGE_WORD),     lo, lo_error);
+        ahb_read(ADDR_RANGE + 16'(8 * EDGE_WORD + 4), hi, hi_error);
+        outcome = "old";
+        if (lo_error || hi_error) begin
+            outcome = "refused";
+            flow_error($sformatf("%s: RANGE[%0d] read answered with ERROR", where, EDGE_WORD));
+        end else if (hi == EDGE_HI && lo == EDGE_LO) begin
+            outcome = "new";
+        end else if (hi != old_hi || lo != old_lo) begin
+            outcome = "a mix";
+            flow_error($sformatf("%s: RANGE[%0d] reads 0x%08h_%08h, neither its old value 0x%08h_%08h nor 0x%08h_%08h",
+                                 where, EDGE_WORD, hi, lo, old_hi, old_lo, EDGE_HI, EDGE_LO));
+        end
+        $display("%s: HI write %s, %s, RANGE[%0d] reads 0x%08h_%08h (%s)", where,
+                 response_name(transfer_error[gap + 2]), request, EDGE_WORD, hi, lo, outcome);
+    endtask
+
+    // HOLD falling against a fabric reset
+    // A CTRL write of HOLD = 0 after THRESHOLD, BIT_COST and DIST_SHIFT were
+    // written.  The fabric reset asserts on the edge that samples its address
+    // phase (shift -1), on the edge that ends its data phase (shift 0, the
+    // first row of interface section 8.2) or one edge later (shift 1).  The
+    // core sees HOLD fall and copies the configuration once, which the
+    // crossing monitor checks.  At shift -1 and 0 the reset overtakes the
+    // write and the copy holds the reset values; at shift 1 it holds either
+    // those or the values written.
+    task automatic hold_fall_reset_point(input int shift, input real fall_ns);
+        int    copies;
+        bit    reset_copy;
+        bit    written_copy;
+        real   fabric_period;
+        string where;
+        string copy;
+
+        fabric_period = 2.0 * clock_period;
+        where = $sformatf("reset_fab_edges HOLD fall, reset asserting %0d edges from the CTRL data phase end, fab_rst_n falling %0.3f ns after its edge",
+                          shift, fall_ns);
+
+        hold_and_wait_idle(where);
+        transfer_clear();
+        add_write(ADDR_THRESHOLD,  {12'd0, EDGE_THRESHOLD},  RESP_OKAY);
+        add_write(ADDR_BIT_COST,   {16'd0, EDGE_BIT_COST},   RESP_OKAY);
+        add_write(ADDR_DIST_SHIFT, {28'd0, EDGE_DIST_SHIFT}, RESP_OKAY);
+        ahb_execute(HOOK_NONE);
+
+        copies = config_copies;
+        transfer_clear();
+        transfer_add(1'b0, HTRANS_IDLE, 1'b0, 16'd0, 3'd2, 32'd0, RESP_ANY, READ_NONE, 32'd0, 32'd0);
+        transfer_add(1'b0, HTRANS_IDLE, 1'b0, 16'd0, 3'd2, 32'd0, RESP_ANY, READ_NONE, 32'd0, 32'd0);
+        add_write(ADDR_CTRL, 32'd0, (shift < 0) ? RESP_ERROR : RESP_OKAY);
+        timed_index   = shift + 1;
+        timed_fall_ns = fall_ns;
+        timed_low_ns  = 3.0;
+        ahb_execute(HOOK_FAB_PULSE_TIMED);
+        repeat (16) @(posedge fab_clk);
+        check_assert_edge(where, timed_edge_time + 2.0 * fabric_period);
+
+        copy = "none";
+        if (config_copies - copies != 1) begin
+            flow_error($sformatf("%s: the core copied the configuration %0d times, not once", where,
+                                 config_copies - copies));
+        end else begin
+`ifdef RDOQ_TB_PROBES
+            reset_copy   = dut.u_access.cfg_threshold === 20'd0 && dut.u_access.cfg_bit_cost === 16'd0
+                        && dut.u_access.cfg_dist_shift === 4'd0;
+            written_copy = dut.u_access.cfg_threshold === EDGE_THRESHOLD && dut.u_access.cfg_bit_cost === EDGE_BIT_COST
+                        && dut.u_access.cfg_dist_shift === EDGE_DIST_SHIFT;
+            copy = $sformatf("0x%05h 0x%04h 0x%01h", dut.u_access.cfg_threshold, dut.u_access.cfg_bit_cost,
+                             dut.u_access.cfg_dist_shift);
+`else
+            reset_copy   = 1'b0;
+            written_copy = 1'b0;
+`endif
+            if (shift <= 0 && !reset_copy)
+                flow_error($sformatf("%s: the core's configuration is %s, not the reset values", where, copy));
+            else if (!reset_copy && !written_copy)
+                flow_error($sformatf("%s: the core's configuration is %s, neither the reset values nor those written",
+                                     where, copy));
+        end
+        $display("%s: CTRL write %s, core configuration %s, static for %0.3f ns before the copy", where,
+                 response_name(transfer_error[2]), copy, config_margin);
+
+        hold_and_wait_idle(where);
+        transfer_clear();
+        add_read(ADDR_THRESHOLD,  RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        add_read(ADDR_BIT_COST,   RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        add_read(ADDR_DIST_SHIFT, RESP_OKAY, 32'd0, 32'hFFFFFFFF);
+        ahb_execute(HOOK_NONE);
+    endtask
+
+    // Both cases with the block held idle and the tables loaded, then the
+    // segment on the reloaded tables
+    task automatic run_reset_fab_edges();
+        real lo_fractions   [0:3];
+        real hold_fractions [0:1];
+
+        lo_fractions   = '{0.2, 0.45, 0.7, 0.95};
+        hold_fractions = '{0.3, 0.7};
+        reset_both();
+        configure(0);
+        for (int gap = 0; gap < 3; gap++)
+            for (int f = 0; f < 4; f++)
+                lo_hold_reset_point(gap, lo_fractions[f] * 2.0 * clock_period);
+        for (int shift = -1; shift <= 1; shift++)
+            for (int f = 0; f < 2; f++)
+                hold_fall_reset_point(shift, hold_fractions[f] * 2.0 * clock_period);
+
+        configure(0);
+        stream_start(0, 0, SINK_READY);
+        stream_wait(stream_limit(0, 0), bank_name[0]);
+        check_fallback(fallback[0], bank_name[0]);
+    endtask
+
+    // ------------------------------------------------------------------------
     // AHB reset run
     // ------------------------------------------------------------------------
     // Master idle through a reset, with or without HSEL
@@ -2176,12 +2603,34 @@ module rdoq_tb;
             "reset_ahb": begin
                 run_reset_ahb();
             end
+            "ring_pairs", "short_behind": begin
+                throughput_run = 1'b1;
+                if (segment_count != 4)
+                    flow_error($sformatf("%s needs the segments s0 to s3", test_name));
+                else if (!PROBES)
+                    flow_error($sformatf("%s needs the design probes of a build with RDOQ_TB_PROBES", test_name));
+                else
+                    run_segments(0, SINK_READY, 1'b0);
+                if (full_pair_worst >= 0)
+                    $display("FIGURE full_pair_cycles %0d", full_pair_worst);
+            end
+            "reset_fab_edges": begin
+                if (!PROBES)
+                    flow_error("reset_fab_edges needs the design probes of a build with RDOQ_TB_PROBES");
+                else
+                    run_reset_fab_edges();
+            end
             default: begin
                 flow_error($sformatf("unknown run %s", test_name));
             end
         endcase
 
         repeat (20) @(posedge core_clk);
+        if (PROBES)
+            $display("crossing monitor: %0d access loads and %0d configuration copies checked",
+                     access_loads, config_copies);
+        else
+            $display("crossing monitor: not in this build, which does not define RDOQ_TB_PROBES");
         run_complete = 1'b1;
         if (total_errors() == 0)
             $display("BENCH PASS");

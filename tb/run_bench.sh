@@ -10,12 +10,18 @@ set -u
 # names a patch of rtl/ (a fault of tests/cases/faults/) that the build
 # applies to a copy of the RTL.  SURVIVORS builds the level with that
 # survivor count (RDOQ_SURVIVORS), which also picks the bench's vector set.
+# The build defines RDOQ_TB_PROBES, so that the bench reads the design's
+# internal signals for its throughput check and crossing monitor.
 build=${1:-/var/cache/rdoq-tb}
 shift $(( $# > 0 ? 1 : 0 ))
 starts=${*:-zeros}
 root=$(cd "$(dirname "$0")/.." && pwd)
 period_ns=1.25
-runs="workload latency long_short zero_branch edges thresholds classes backpressure ahb reset_core reset_fab reset_ahb"
+runs="workload latency long_short zero_branch edges thresholds classes backpressure ahb reset_core reset_fab reset_ahb ring_pairs short_behind reset_fab_edges"
+
+# Runs repeated at twice the period, 400 MHz in the core, as RUN@PERIOD
+slow_period_ns=2.5
+slow_runs="reset_fab_edges"
 
 for start in $starts; do
     case $start in
@@ -76,13 +82,16 @@ if [ -n "${RTL_PATCH:-}" ]; then
     patched=(-y "$build/patched/rtl")
 fi
 
-defines=()
+defines=(-DRDOQ_TB_PROBES)
 if [ -n "${SURVIVORS:-}" ]; then
-    defines=(-DRDOQ_SURVIVORS="$SURVIVORS")
+    defines+=(-DRDOQ_SURVIVORS="$SURVIVORS")
 fi
 
 # Build
-if ! verilator --binary --timing -j 4 --top-module rdoq_tb --timescale 1ns/1ps \
+# The model's C++ is compiled without optimization: the build takes about two
+# minutes instead of ten to fifteen, and each run still takes seconds.
+if ! verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        --top-module rdoq_tb --timescale 1ns/1ps \
         --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o rdoq_tb \
         "${defines[@]}" "${patched[@]}" -f tb/rdoq_tb.f "$build/kit_cells.v" > "$build/build.log" 2>&1; then
     grep -m 5 '%Error' "$build/build.log"
@@ -92,6 +101,10 @@ fi
 
 # Runs
 # Logs of the zeros start are RUN.log, those of other starts RUN.START.log.
+items=$runs
+for run in $slow_runs; do
+    items="$items $run@$slow_period_ns"
+done
 failed=0
 for start in $starts; do
     case $start in
@@ -99,15 +112,18 @@ for start in $starts; do
         ones)  state="+verilator+rand+reset+1"; suffix=".ones" ;;
         *)     state="+verilator+rand+reset+2 +verilator+seed+${start#seed}"; suffix=".$start" ;;
     esac
-    for run in $runs; do
-        log="$build/$run$suffix.log"
+    for item in $items; do
+        run=${item%@*}
+        period=$period_ns
+        [ "$item" = "$run" ] || period=${item#*@}
+        log="$build/$item$suffix.log"
         begin=$(date +%s%N)
         # shellcheck disable=SC2086
-        "$build/obj/rdoq_tb" +test="$run" $state +period_ns="$period_ns" > "$log" 2>&1
+        "$build/obj/rdoq_tb" +test="$run" $state +period_ns="$period" > "$log" 2>&1
         status=$?
         milliseconds=$(( ($(date +%s%N) - begin) / 1000000 ))
         last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
-        printf '%-14s %-8s %6d ms  %s\n' "$run" "$start" "$milliseconds" "$last"
+        printf '%-14s %-8s %6d ms  %s\n' "$item" "$start" "$milliseconds" "$last"
         if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
             failed=1
         fi

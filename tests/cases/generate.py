@@ -321,10 +321,11 @@ def run_latency(rng, survivors):
     return [segment]
 
 
-def short_block_ending_low(rng, segment, steps):
-    """A block with e = 5 whose chosen end of block is 4 or less."""
+def short_block_ending_low(rng, segment, steps, shape=None):
+    """A block with e = 5 whose chosen end of block is 4 or less, of the given
+    (wcode, hcode, class, plane) or of a random shape."""
     while True:
-        wcode, hcode, tx_class, plane = random_shape(rng)
+        wcode, hcode, tx_class, plane = shape or random_shape(rng)
         step = rng.randint(*steps)
         magnitudes = [rng.randint(0, 3) for p in range(4)] + [1]
         block = make_block(rng, wcode, hcode, tx_class, plane, e=5, step=step,
@@ -348,6 +349,38 @@ def run_long_short(rng, survivors):
     segment.add(full_block(rng, plane=1, step=rng.randint(*steps)))
     segment.add(*[short_block_ending_low(rng, segment, steps) for _ in range(40)])
     return [segment]
+
+
+def run_ring_pairs(rng, survivors):
+    # 32x32 blocks of class 0 back to back; a block of e positions takes
+    # 1 + ceil(e/4) of the 512 ring words, so the pairs of s0 and s1 take 513
+    # words, those of s2 512 and those of s3 514.
+    segments = []
+    for ends in ((1024, 1020), (1017, 1024), (1020,), (1024,)):
+        segment = realistic_segment(rng, survivors)
+        steps = typical_range(segment)
+        segment.add(*[make_block(rng, 3, 3, 0, rng.randint(0, 1), e=ends[n % len(ends)],
+                                 step=rng.randint(*steps)) for n in range(10)])
+        segments.append(segment)
+    return segments
+
+
+def run_short_behind(rng, survivors):
+    # A full block, then 100 4x4 blocks, which the trellis runs while the
+    # traceback reader works on the blocks ahead of them
+    segments = []
+    for e in (1, 2, 5, 0):
+        segment = realistic_segment(rng, survivors)
+        steps = typical_range(segment)
+        segment.add(full_block(rng, step=rng.randint(*steps)))
+        for _ in range(100):
+            shape = (0, 0, rng.choice([0, 1, 2]), rng.randint(0, 1))
+            if e == 5:
+                segment.add(short_block_ending_low(rng, segment, steps, shape))
+            else:
+                segment.add(make_block(rng, *shape, e=e, step=rng.randint(*steps)))
+        segments.append(segment)
+    return segments
 
 
 def run_zero_branch(rng, survivors):
@@ -698,18 +731,21 @@ def run_reset(rng, survivors):
 
 
 RUNS = {
-    "workload":     (101, run_workload),
-    "latency":      (102, run_latency),
-    "long_short":   (103, run_long_short),
-    "zero_branch":  (104, run_zero_branch),
-    "edges":        (105, run_edges),
-    "thresholds":   (106, run_thresholds),
-    "classes":      (107, run_classes),
-    "backpressure": (108, run_mix(3000)),
-    "ahb":          (109, run_mix(500)),
-    "reset_core":   (110, run_reset),
-    "reset_fab":    (111, run_reset),
-    "reset_ahb":    (112, run_mix(300)),
+    "workload":        (101, run_workload),
+    "latency":         (102, run_latency),
+    "long_short":      (103, run_long_short),
+    "zero_branch":     (104, run_zero_branch),
+    "edges":           (105, run_edges),
+    "thresholds":      (106, run_thresholds),
+    "classes":         (107, run_classes),
+    "backpressure":    (108, run_mix(3000)),
+    "ahb":             (109, run_mix(500)),
+    "reset_core":      (110, run_reset),
+    "reset_fab":       (111, run_reset),
+    "reset_ahb":       (112, run_mix(300)),
+    "ring_pairs":      (113, run_ring_pairs),
+    "short_behind":    (114, run_short_behind),
+    "reset_fab_edges": (115, run_mix(300)),
 }
 
 
