@@ -105,10 +105,13 @@ set_false_path -hold                     -from [all_registers -clock fab_clk] -t
 set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_cells {u_ahb.u_idle_sync.stage1* u_ahb.u_acknowledge_sync.stage1*}]
 set_false_path -hold                     -from [all_registers -clock core_clk] -to [get_cells {u_ahb.u_idle_sync.stage1* u_ahb.u_acknowledge_sync.stage1*}]
 
-# Configuration and table access words into the core. The fabric holds them
-# static from before the synchronized HOLD fall or table request that loads
-# them until after the acknowledge, so they are sampled at least two core
-# cycles after their last change. The bound keeps their skew within a cycle.
+# Configuration and table access words into the core. The core loads them
+# two to three core cycles after the fab_clk edge on which HOLD falls or the
+# request rises. None of them changes after that edge until the acknowledge,
+# a fabric reset and an abort included: the access registers have no reset,
+# and the reset clears the configuration on the edge on which it clears HOLD.
+# They are thus sampled at least two core cycles after their last change. The
+# bound keeps their skew within a cycle.
 set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock fab_clk] -to [get_cells {u_access.cfg_* u_access.access_*}]
 set_false_path -hold                     -from [all_registers -clock fab_clk] -to [get_cells {u_access.cfg_* u_access.access_*}]
 

@@ -30,9 +30,10 @@ and the test or run that covers it. Bench runs are named by their folder in
      - Serious
      - The two macros form one 512-word ring interleaved by word. The reader
        alternates macros, and a finished word waits in a write register until
-       its macro is free. Two full blocks need 514 words, so the second starts
-       when the first has freed two, 5 to 10 cycles late. The latency stays
-       below 2,100 cycles (2,082 measured with a full-rate input).
+       its macro is free. Two full blocks need 514 words, so a block starts
+       with up to two of its words still to be freed, and its first decision
+       word waits for them. The latency stays below 2,100 cycles (2,064
+       measured with a full-rate input, run R22).
      - latency
    * - R2
      - A 32x32 block with e = 400, then 4x4 blocks with e = 10. With a
@@ -148,7 +149,8 @@ and the test or run that covers it. Bench runs are named by their folder in
      - Traceback reads stay in one macro across short blocks, so a decision
        word waiting for that macro would be overwritten.
      - Serious
-     - A word that has waited two cycles holds the reader for one cycle.
+     - A decision word that has waited a cycle keeps the reader off its macro
+       for the next, and a final word takes its macro before the reader.
      - long_short
    * - R18
      - After a core reset in the middle of a block, the rest of the block is
@@ -176,8 +178,10 @@ and the test or run that covers it. Bench runs are named by their folder in
        trellis.
      - Serious
      - Each block's final choice is a word in the traceback ring, 1 + ceil(e/4)
-       words a block.
-     - long_short
+       words a block. A final word takes its macro before the reader and a
+       decision word waits at most one cycle, so short blocks behind a full
+       block keep e + 2 cycles while the reader runs through them.
+     - long_short, short_behind
    * - R22
      - A single-slave bus wires HREADY from ``ahb_hreadyout``, which is 0
        during the fabric reset. After a fabric reset alone, or the power-up,

@@ -11,7 +11,8 @@ Dazaifu-RDOQ interface
 
 The block has two clock domains. The coefficient and level ports run on
 ``core_clk`` (800 MHz), and the AHB-Lite slave runs on ``fab_clk`` (400 MHz),
-which is asynchronous to it. The ports are listed below.
+which is asynchronous to it. The period of ``fab_clk`` must be at least twice
+that of ``core_clk``. The ports are listed below.
 
 ==================  ===  =====  ======  ===========================================
 Port                Dir  Width  Clock   Description
@@ -204,10 +205,12 @@ A LO write only loads LO_HOLD and is zero-wait.
 A table read, a HI write or an end-of-block access crosses to the core by a
 four-phase request and acknowledge handshake through two-flop synchronizers,
 and its data phase waits with ``ahb_hreadyout`` low until the acknowledge
-returns. With the previous handshake over, a write or an end-of-block read has
-5 wait cycles and a table read 6, because the core reads the table macro in an
-extra cycle. These counts hold for the testbench's clock phase, and either can
-be one cycle longer in another. The handshake follows these rules:
+returns. At 800 and 400 MHz, from 8 ``fab_clk`` cycles after the previous
+handshake's transfer ended, a fabric reset ended or CORE_UP rose, a write or an
+end-of-block read has 5 or 6 wait cycles and a table read 6 or 7, by the phase
+of the clocks. A slower ``fab_clk`` can give fewer. A table read waits one
+cycle more because the core reads the table macro in an extra cycle. The
+handshake follows these rules:
 
 * A request is raised only while the acknowledge is low and no earlier than 4
   cycles after a fabric reset or an abort. A transfer close behind another
@@ -217,7 +220,8 @@ be one cycle longer in another. The handshake follows these rules:
   ends is not taken as new.
 * The acknowledge rises only while the request is still high, so a request
   withdrawn by a fabric reset or an abort leaves no acknowledge behind.
-* A waiting access is aborted with ERROR when CORE_UP falls.
+* A waiting access is aborted when CORE_UP falls, and its ERROR begins on the
+  next ``fab_clk`` edge.
 * A write that the core has started completes there, even when its transfer
   ends with ERROR because of a fabric reset or an abort.
 
@@ -278,12 +282,16 @@ A block is in flight from the transfer of its header until the transfer of its
 last level beat. While HOLD is seen, the core takes no new header. Blocks whose
 header was taken run to the end, and their remaining coefficient beats must
 still be sent. IDLE rises within 8 ``fab_clk`` cycles after the last such block
-has left. IDLE reads 0 while HOLD is 0, while CORE_UP is 0 and for 6
-``fab_clk`` cycles after HOLD is set, and with nothing in flight it reads 1 at
-most 7 cycles after HOLD is set. CTRL writes are zero-wait and HOLD may be set
-again right after it is cleared. The core sees every low pulse of HOLD, which
-lasts at least two ``core_clk`` cycles, and the 6 cycles let the core's answer
-to it reach IDLE, so an IDLE left from before the pulse is never read.
+has left. IDLE reads 0 while HOLD is 0 and while CORE_UP is 0. HOLD takes its
+new value on the edge that ends the CTRL write's data phase, unless the fabric
+reset asserts on that edge (section 8.2). A STATUS read
+whose data phase is one of the 6 ``fab_clk`` cycles after that edge reads
+IDLE = 0, and with nothing in flight one in the 7th reads 1. A CTRL write of
+HOLD = 1 while HOLD is 1 changes nothing, and the 6 cycles count from the write
+that set it. CTRL writes are zero-wait and HOLD may be set again right after it
+is cleared. The core sees every low pulse of HOLD, which lasts at least two
+``core_clk`` cycles, and the 6 cycles let the core's answer to it reach IDLE,
+so an IDLE left from before the pulse is never read.
 
 THRESHOLD, BIT_COST and DIST_SHIFT are copied into the core only when the core
 sees HOLD fall while it is idle. A core reset leaves the copy as it was. Until
@@ -291,18 +299,19 @@ the first copy after power-up the core's configuration is unknown, and the
 tables and the end-of-block array have no reset either. The block must
 therefore be held, loaded and released once before the first block is sent.
 
-A write to BASE_LO or RANGE_LO is held in one fabric register, LO_HOLD. A write
-to BASE_HI[i] or RANGE_HI[i] stores LO_HOLD and its own data together as word i
-in every survivor's copy of that table. LO_HOLD is shared by both tables and
-does not depend on the index, so the LO half of a word is written just before
-its HI half. A read of a LO or HI address returns that half of slot 0's copy,
-and all copies are equal.
+A write to BASE_LO or RANGE_LO is held in one fabric register, LO_HOLD.
+LO_HOLD resets to 0. A write to BASE_HI[i] or RANGE_HI[i] stores LO_HOLD and
+its own data together as word i in every survivor's copy of that table.
+LO_HOLD is shared by both tables and does not depend on the index, so the LO
+half of a word is written just before its HI half. A read of a LO or HI
+address returns that half of slot 0's copy, and all copies are equal.
 
 A FALLBACK_COUNT read is zero-wait and returns a fabric copy of the core's
-counter, taken in every cycle in which STATUS.IDLE is 1. While the block runs
-it returns the count as it stood when the block was last held idle. The copy
-clears with a fabric reset and while CORE_UP is 0. The core's counter wraps at
-2^32 and clears with a core reset.
+counter, loaded at the end of every ``fab_clk`` cycle in which STATUS.IDLE
+is 1, so a read whose data phase is the first such cycle returns the copy from
+before it. While the block runs it returns the count as it stood when the block
+was last held idle. The copy clears with a fabric reset and while CORE_UP is 0.
+The core's counter wraps at 2^32 and clears with a core reset.
 
 A read of CTRL, THRESHOLD, BIT_COST or DIST_SHIFT returns the register file's
 value. STATUS read data is the value of IDLE and CORE_UP during the data
@@ -346,14 +355,17 @@ the row says so.
        lost.
    * - Traceback macro
      - Traceback reader and writer in one cycle
-     - The reader goes first and the word waits in its write register. When a
-       decision or final word has waited two cycles, the reader holds for one
-       cycle and the word is written. Only timing changes.
+     - A final word goes first and the reader waits a cycle. A decision word
+       waits in its write register for a cycle, and then the reader keeps off
+       its macro for a cycle. Only the reader's timing changes; the trellis does
+       not wait.
    * - Traceback ring
      - New block and words still to be read
-     - A block starts only when its 1 + ceil(e/4) words are free. The trellis
-       and then the input wait. Two full blocks need 514 words of the 512, so
-       the second starts when the first has freed two, 5 to 10 cycles late.
+     - A block starts once its first word is free and at most two of its
+       1 + ceil(e/4) words are still to be read. Its highest decision word,
+       written first, waits until the reader has freed them. With the output
+       ready no cycle is lost, two full blocks (514 words of the 512)
+       included. With ``lvl_ready`` low the trellis and then the input wait.
    * - HOLD and the coefficient port
      - HOLD set while a header is on the port
      - The order is free. The header is either taken, and its block runs to the
@@ -368,7 +380,7 @@ the row says so.
    * - HOLD and the configuration copy
      - CTRL write setting HOLD right after one clearing it
      - Allowed. The core sees HOLD fall and copies the configuration if it is
-       idle, and IDLE reads 0 for 6 cycles after HOLD is set (section 5.3).
+       idle, and IDLE reads 0 for the 6 cycles of section 5.3.
        The configuration cannot change before IDLE reads 1 again.
    * - HOLD and a core reset
      - CTRL write clearing HOLD while CORE_UP = 0
@@ -392,9 +404,9 @@ the row says so.
        the core has started still changes its word (section 5.1).
    * - FALLBACK_COUNT
      - Read and core reset
-     - A read that ends within two ``fab_clk`` cycles after ``core_rst_n``
-       falls may return the old count, zero or a mix. Later reads get ERROR
-       until CORE_UP rises.
+     - A read whose address phase is sampled on or before the second
+       ``fab_clk`` edge after ``core_rst_n`` falls may return the old count,
+       zero or a mix. Later reads get ERROR until CORE_UP rises.
 
 
 7. Clock domains
@@ -404,7 +416,9 @@ The two domains cross only through two-flop synchronizers. HOLD and the request
 go from the fabric to the core, IDLE and the acknowledge from the core to the
 fabric, and CORE_UP from the raw core reset to the fabric. Table data, the
 configuration and the fallback count are held static by these signals while
-they cross. No port of one domain depends on the other clock.
+they cross, through a fabric reset too. A core reset clears the fallback count
+while the fabric may copy it (section 6). No port of one domain depends on the
+other clock.
 
 
 8. Resets
@@ -452,8 +466,9 @@ The events of a core reset are listed below in order.
        block in flight is discarded. A block being sent on the level port stops
        without ``lvl_last``.
    * - Second ``fab_clk`` edge after the fall
-     - CORE_UP is 0. An access that needs the core gets ERROR, and one whose
-       data phase is waiting on the handshake ends with ERROR, unless its
+     - CORE_UP is 0. An address phase sampled on this edge still sees
+       CORE_UP = 1, and a later access that needs the core gets ERROR. One
+       whose data phase is waiting on the handshake ends with ERROR, unless its
        acknowledge came first. Such a write may or may not have changed its
        word, which is then written again.
    * - Fourth ``core_clk`` edge after the rise
@@ -463,7 +478,8 @@ The events of a core reset are listed below in order.
      - CORE_UP is 1. A STATUS read whose address phase ends on this edge
        returns CORE_UP = 1. An access that needs the core is judged at its
        address phase and is served from the address phase that ends on the
-       fifth edge. IDLE follows HOLD as usual.
+       fifth edge. With HOLD = 1 and nothing sent, IDLE reads 1 at most 8
+       ``fab_clk`` cycles after CORE_UP rises.
 
 After the reset the input drops beats with ``coef_first`` = 0 until a header,
 so a source that was in the middle of a block may finish it or start a new one
@@ -508,7 +524,9 @@ outcome for each transfer is given below.
    * - Transfer
      - Outcome
    * - Data phase ending on the edge where the reset asserts
-     - Completes as usual. Its register write is overtaken by the reset.
+     - Completes as usual. Its register write is overtaken by the reset. A
+       CTRL write leaves HOLD as it was, and the reset clears HOLD on the next
+       edge together with the configuration.
    * - Address phase sampled on that edge, so that its data phase is in the
        reset
      - ERROR after the reset
@@ -537,7 +555,8 @@ values and takes blocks again with a threshold, bit cost and shift of 0. A
 core with blocks in flight makes no copy and keeps its configuration. A table
 or end-of-block access whose handshake was under way may still be completed by
 the core, so a write may have changed its word although it is answered with
-ERROR. No request is raised for 4 cycles after the reset.
+ERROR. Such a word holds either its old value or the whole value written, the
+LO half from LO_HOLD as it stood when the HI write's request rose. No request is raised for 4 cycles after the reset.
 
 An access in the first cycle after the reset ends is served against the reset
 values. An RW* access gets ERROR because HOLD is 0, and CTRL and STATUS are
@@ -567,5 +586,6 @@ The known weaknesses of the port behaviour are listed below.
 * A table or end-of-block write cut off by a fabric reset or by CORE_UP falling
   is answered with ERROR but may have changed its word. Software writes the
   word again.
-* A FALLBACK_COUNT read that ends within two ``fab_clk`` cycles after
-  ``core_rst_n`` falls may return the old count, zero or a mix (section 6).
+* A FALLBACK_COUNT read whose address phase is sampled on or before the second
+  ``fab_clk`` edge after ``core_rst_n`` falls may return the old count, zero or
+  a mix (section 6).

@@ -40,7 +40,7 @@ Block sizes                 width and height 4, 8, 16 or 32
 Transform classes           two-dimensional, horizontal, vertical
 Plane types                 luma, chroma
 Throughput                  e + 2 core cycles a block (e, initial end of block)
-Latency, 32x32 block        2,082 core cycles in R13, limit 2,100 (section 7)
+Latency, 32x32 block        2,064 core cycles in R22, limit 2,100 (section 7)
 Coefficient input           128-bit valid/ready, four positions a beat
 Level output                64-bit valid/ready, four levels a beat
 Control                     AHB-Lite slave, 32-bit words
@@ -467,8 +467,12 @@ positions, so this costs no throughput (``doc/interface.rst``, section 4).
 
 The two 256x256 macros form one ring of 512 words. Ring address a lies in macro
 a[0], row a[8:1], so consecutive words alternate macros. A block is given
-1 + G ring words at base .. base+G when its initial step starts, and a block
-never starts before its words are free. The words are laid out as follows.
+1 + G ring words at base .. base+G before its initial step starts, once its
+base word is free and at most two of its words are still to be freed. Those
+two are the oldest words of the ring, which the traceback frees next, and the
+block's highest decision words, which the trellis writes first: such a word
+waits in the write register until the ring owes no word. The words are laid
+out as follows.
 
 ===========  ==================================================================
 Address      Content
@@ -497,14 +501,16 @@ Bits      Field    Meaning
 
 Decision words are written in descending order as the trellis walks down, and
 the final word last. A finished decision word and a finished final word each
-wait in a write register. The ring takes one write a cycle, the reader has
-priority on its macro, and a final word is written only when no decision word
-waits, so it never overtakes a decision word of its block. A word of either
-kind that has waited two cycles holds the reader for one cycle. This can
-happen only when the reader stays on one macro, while the output is held off
-or when it passes from one block to the next. The trellis stalls when it would
-hand over a decision word while the decision register is full, or a final
-record while the final register is full.
+wait in a write register. The ring takes one write a cycle. A final word is
+written only when no decision word is ready, so it never overtakes a decision
+word of its block, and then it has its macro before the reader, which keeps
+off that macro for the cycle. The reader has priority on a decision word's
+macro for one cycle; a decision word that has waited a cycle keeps the reader
+off its macro in the next. Only a decision word of the newest block that waits
+for owed words (section 5.5) is passed by a final word, which belongs to an
+older block. The trellis stalls when it would hand over a decision word while
+the decision register is full, or a final record while the final register is
+full and a decision word waits.
 
 The reader reads the final word at base once its block is complete in the
 ring, then the decision words from base+1 upward, one a cycle. A word that
@@ -566,19 +572,24 @@ Decision code            5      3 x parent + choice, 0 to 3S-1
 7. Throughput and latency
 =========================
 
-The trellis takes e + 2 cycles a block. The input takes a beat of four
-positions at least every other cycle, and the traceback sends four positions a
-cycle, so neither limits a realistic mix of block sizes. A block occupies 1 + G
-ring words, so a full 32x32 block takes 257 words. Two full blocks would need
-514 words, two more than the ring holds. A full block that follows a full block
-is therefore given its words only when the traceback of the block ahead has
-freed two, which costs 5 to 10 cycles. This is the only case in which a block
-takes more than e + 2 cycles with the output ready. A stream of full blocks
-then takes 1,031 to 1,036 cycles a block, at most 1.010 cycles for each cycle
-of e + 2, against the limit of 1.02. A long run of blocks with e = 0 can also
-stall the trellis one cycle a block while the reader is behind. In run R13
-(``runs/r13_bench_s8.rst``) the workload run measured 33,135 cycles for 33,117
-cycles of e + 2, which is 1.0005, at ``SURVIVORS`` = 6 and at 8.
+The trellis takes e + 2 cycles a block with the output ready. The input takes
+a beat of four positions at least every other cycle, and the traceback sends
+four positions a cycle, so neither limits a realistic mix of block sizes. A
+block occupies 1 + G ring words, so a full 32x32 block takes 257 words, and
+two full blocks need 514 words, two more than the ring holds. A block
+therefore starts with up to two of its words still held by the traceback of
+the blocks ahead (section 5.5). Its first decision word is done four cycles
+after its initial step at the latest, when the reader has freed them. A final
+word takes its macro before the reader, and a decision word waits at most one
+cycle for the reader to move to the other macro, so the write registers are
+empty before the trellis sends its next word. No stream is known in which a
+block takes more than e + 2 cycles with the output ready. The testbench checks
+every block of its runs with ``coef_valid`` and ``lvl_ready`` held high
+against e + 2, pairs of full and nearly full blocks that need 512, 513 and
+514 ring words and full blocks followed by short ones among them; in run R22
+(``runs/r22_release.rst``) none took longer. The workload run measured 33,133
+cycles for 33,117 cycles of e + 2, which is 1.0005, at ``SURVIVORS`` = 6 and at
+8.
 
 The worst latency, from the last coefficient beat in to the last level beat
 out with the output ready, is that of a full 32x32 block behind another full
@@ -592,17 +603,16 @@ beat on are listed below.
 Interval                                                       Cycles
 =============================================================  =============
 Wait for the block ahead, 1,026 less 257                       769
-Wait for ring room behind the block ahead                      5 to 10
 Trellis, e + 2                                                 1,026
 Traceback reads, final word and 256 decision words             257
 Pipeline from the walk to the last level beat                  about 15
-Total, last coefficient in to last level out                   about 2,075
+Total, last coefficient in to last level out                   about 2,065
 =============================================================  =============
 
 The limit is 2,100 cycles. While the reader runs through the words of one
-block it changes macro every cycle, so a waiting word finds its macro free
-within one cycle and does not hold the reader. A hold needs two words waiting
-for the same macro and costs one cycle.
+block it changes macro every cycle, so a waiting decision word finds its macro
+free within one cycle and does not hold the reader. A final word holds the
+reader off its macro for one cycle when they meet.
 
 The testbench's workload run prints ``FIGURE workload_cycles`` (first input
 beat to last output beat) and ``FIGURE workload_positions`` (the sum of e + 2
@@ -611,11 +621,11 @@ over its blocks). Every run holding a 32x32 block prints
 latency run drives the case above. It sends six full 32x32 blocks back to
 back, each walked over all 1,024 positions and with its chosen end of block at
 1,024, then a 4x4 block and one more full block, with ``coef_valid`` and
-``lvl_ready`` held high throughout. In run R13 the full blocks from the third
-to the sixth each took 2,082 cycles from the last coefficient beat in to the
-last level beat out, at ``SURVIVORS`` = 6 and at 8, which is 7 cycles above
-the estimate of the table and 18 under the limit. Full blocks followed each
-other every 1,035 cycles.
+``lvl_ready`` held high throughout. In run R22 the full blocks from the third
+to the sixth each took 2,064 cycles from the last coefficient beat in to the
+last level beat out, at ``SURVIVORS`` = 6 and at 8, which is 1 cycle under
+the estimate of the table and 36 under the limit. Full blocks followed each
+other every 1,026 cycles, e + 2.
 
 
 8. Clocks and timing

@@ -56,20 +56,23 @@ module rdoq #(
     // ------------------------------------------------------------------------
     wire          core_rst;
     wire          fab_rst;
+    wire          fab_rst_next;
     wire          core_up;
 
     rdoq_reset_sync u_core_reset (
         .clk       (core_clk),
         .rst_n_raw (core_rst_n),
         .scan_mode (scan_mode),
-        .rst       (core_rst)
+        .rst       (core_rst),
+        .rst_next  ()
     );
 
     rdoq_reset_sync u_fab_reset (
         .clk       (fab_clk),
         .rst_n_raw (fab_rst_n),
         .scan_mode (scan_mode),
-        .rst       (fab_rst)
+        .rst       (fab_rst),
+        .rst_next  (fab_rst_next)
     );
 
     rdoq_core_up u_core_up (
@@ -100,6 +103,7 @@ module rdoq #(
     rdoq_ahb_slave u_ahb (
         .clk              (fab_clk),
         .rst              (fab_rst),
+        .rst_next         (fab_rst_next),
         .core_up          (core_up),
         .ahb_hsel         (ahb_hsel),
         .ahb_haddr        (ahb_haddr),
@@ -236,7 +240,7 @@ module rdoq #(
     // ------------------------------------------------------------------------
     // Trellis
     // ------------------------------------------------------------------------
-    wire [9:0]    ring_free;
+    wire          ring_room;
     wire [8:0]    ring_wptr;
     wire          ring_alloc;
     wire [8:0]    alloc_words;
@@ -273,7 +277,7 @@ module rdoq #(
         .rd_addr        (rd_addr),
         .rd_data        (rd_data),
         .buf_release    (buf_release),
-        .ring_free      (ring_free),
+        .ring_room      (ring_room),
         .ring_wptr      (ring_wptr),
         .ring_alloc     (ring_alloc),
         .alloc_words    (alloc_words),
@@ -318,7 +322,7 @@ module rdoq #(
     wire [255:0]  write_data;
     wire [255:0]  ring_rdata0;
     wire [255:0]  ring_rdata1;
-    wire          reader_hold;
+    wire [1:0]    reader_hold;
     wire          final_ready;
     wire [79:0]   final_fields;
     wire          final_written;
@@ -345,7 +349,7 @@ module rdoq #(
         .ring_alloc    (ring_alloc),
         .alloc_words   (alloc_words),
         .ring_wptr     (ring_wptr),
-        .ring_free     (ring_free),
+        .ring_room     (ring_room),
         .read_ce       (read_ce),
         .freed_words   (freed_words),
         .reader_hold   (reader_hold),

@@ -4,6 +4,7 @@
 module rdoq_ahb_slave (
     input  wire           clk,
     input  wire           rst,
+    input  wire           rst_next,
     input  wire           core_up,
 
     input  wire           ahb_hsel,
@@ -84,6 +85,7 @@ module rdoq_ahb_slave (
     reg  [2:0]    blank;
     reg  [31:0]   lo_hold;
     reg  [31:0]   transfer_data;
+    reg  [31:0]   transfer_low;
     reg  [31:0]   fallback_copy;
 
     // Zero-wait writes, done at the end of the data phase
@@ -278,7 +280,10 @@ module rdoq_ahb_slave (
         end
     end
 
-    // Write data enters with the request, read data leaves with the acknowledge
+    // Write data enters with the request, read data leaves with the acknowledge.
+    // The low half of the access word is LO_HOLD copied with the request: the
+    // copy has no reset, so a fabric reset that clears LO_HOLD while the core
+    // loads the word leaves the word intact.
     always @(posedge clk) begin
         if (waiting & ~abort & handshake_free & access_write)
             transfer_data <= ahb_hwdata;
@@ -286,7 +291,16 @@ module rdoq_ahb_slave (
             transfer_data <= core_response;
     end
 
+    always @(posedge clk) begin
+        if (waiting & ~abort & handshake_free)
+            transfer_low <= lo_hold;
+    end
+
     // Registers written at the end of the data phase
+    // A CTRL write that ends on the edge where the synchronized reset asserts
+    // leaves HOLD alone, and the reset clears HOLD on the next edge together
+    // with the configuration. HOLD thus never falls one edge ahead of a
+    // configuration change, which the core would sample as it changes.
     always @(posedge clk) begin
         if (rst) begin
             hold       <= 1'b0;
@@ -295,7 +309,7 @@ module rdoq_ahb_slave (
             dist_shift <= 4'd0;
             lo_hold    <= 32'd0;
         end else begin
-            if (write_ctrl)
+            if (write_ctrl & ~rst_next)
                 hold <= ahb_hwdata[0];
             if (write_threshold)
                 threshold <= ahb_hwdata[19:0];
@@ -325,7 +339,7 @@ module rdoq_ahb_slave (
             fallback_copy <= core_fallback;
     end
 
-    assign access_wdata  = {transfer_data, lo_hold};
+    assign access_wdata  = {transfer_data, transfer_low};
 
     // ------------------------------------------------------------------------
     // Response outputs

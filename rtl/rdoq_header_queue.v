@@ -14,7 +14,7 @@ module rdoq_header_queue (
     input  wire [10:0] hdr_e,
     input  wire [15:0] hdr_dc_step,
     input  wire [15:0] hdr_ac_step,
-    input  wire [9:0]  ring_free,
+    input  wire        ring_room,
     input  wire [8:0]  ring_wptr,
     output wire        hdr_take,
     output wire [8:0]  alloc_words,
@@ -48,7 +48,7 @@ module rdoq_header_queue (
 
     assign block_groups = hdr_e[10:2] + {8'd0, hdr_e[1:0] != 2'd0};
     assign alloc_words  = block_groups + 9'd1;
-    assign hdr_take     = hdr_valid & ~ready & ~took & ~rst & (ring_free >= {1'b0, alloc_words});
+    assign hdr_take     = hdr_valid & ~ready & ~took & ~rst & ring_room;
 
     always @(posedge clk) begin
         if (rst) begin

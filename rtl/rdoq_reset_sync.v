@@ -5,7 +5,8 @@ module rdoq_reset_sync (
     input  wire clk,
     input  wire rst_n_raw,
     input  wire scan_mode,
-    output wire rst
+    output wire rst,
+    output wire rst_next
 );
 
     reg catch1;
@@ -45,6 +46,9 @@ module rdoq_reset_sync (
     assign functional_mode       = !scan_mode;
     assign raw_asserted          = !rst_n_raw;
     assign synchronized_asserted = !stage2;
+
+    // The synchronized reset asserts on the next edge
+    assign rst_next = !stage1;
 
     AO22x2_ASAP7_75t_L u_select (
         .A1 (scan_mode),

@@ -12,7 +12,7 @@ module rdoq_traceback #(
     output wire [7:0]     read_row,
     input  wire [255:0]   rdata0,
     input  wire [255:0]   rdata1,
-    input  wire           reader_hold,
+    input  wire [1:0]     reader_hold,
     input  wire           final_ready,
     input  wire [79:0]    final_fields,
     input  wire           final_written,
@@ -274,6 +274,7 @@ module rdoq_traceback #(
     reg           next_final;
     reg  [7:0]    next_index;
     wire          blocks_left;
+    wire          read_wanted;
     wire          read_now;
 
     always @* begin
@@ -306,10 +307,11 @@ module rdoq_traceback #(
     // word not taken is read again, because the macro output is lost after a
     // cycle without a read.
     assign blocks_left = (blocks_ready > 10'd1) | ((blocks_ready == 10'd1) & ~consume_final);
-    assign read_now    = ~reader_hold & (~next_final | blocks_left);
-
-    assign read_ce[0]  = read_now & ~next_addr[0];
-    assign read_ce[1]  = read_now & next_addr[0];
+    // A macro that the writer holds is not read in this cycle.
+    assign read_wanted = ~next_final | blocks_left;
+    assign read_ce[0]  = read_wanted & ~next_addr[0] & ~reader_hold[0];
+    assign read_ce[1]  = read_wanted & next_addr[0] & ~reader_hold[1];
+    assign read_now    = read_ce[0] | read_ce[1];
     assign read_row    = next_addr[8:1];
 
     // Words are freed in ring order, since the trellis allocates from the

@@ -27,7 +27,7 @@ module rdoq_trellis #(
     output wire         buf_release,
 
     // Traceback ring
-    input  wire [9:0]   ring_free,
+    input  wire         ring_room,
     input  wire [8:0]   ring_wptr,
     output wire         ring_alloc,
     output wire [8:0]   alloc_words,
@@ -166,7 +166,7 @@ module rdoq_trellis #(
         .hdr_e          (hdr_e),
         .hdr_dc_step    (hdr_dc_step),
         .hdr_ac_step    (hdr_ac_step),
-        .ring_free      (ring_free),
+        .ring_room      (ring_room),
         .ring_wptr      (ring_wptr),
         .hdr_take       (hdr_take),
         .alloc_words    (alloc_words),

@@ -130,13 +130,13 @@ reason = "the raw fabric reset clears the catch flops of the fabric synchronizer
 scheme = "qualified"
 from   = ["u_ahb.threshold", "u_ahb.bit_cost", "u_ahb.dist_shift"]
 to     = ["u_access.cfg_threshold", "u_access.cfg_bit_cost", "u_access.cfg_dist_shift"]
-reason = "configuration is static while HOLD is set and is loaded when the synchronized HOLD falls"
+reason = "the configuration is written only while HOLD is set, and a fabric reset clears it on the edge on which it clears HOLD, since a CTRL write on the edge where that reset asserts leaves HOLD alone; the core loads it two to three core cycles after the fab_clk edge on which HOLD falls, when the synchronized HOLD falls"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.access_write", "u_ahb.access_kind", "u_ahb.access_index", "u_ahb.access_high", "u_ahb.lo_hold", "u_ahb.transfer_data"]
+from   = ["u_ahb.access_write", "u_ahb.access_kind", "u_ahb.access_index", "u_ahb.access_high", "u_ahb.transfer_low", "u_ahb.transfer_data"]
 to     = ["u_access.access_write", "u_access.access_kind", "u_access.access_index", "u_access.access_high", "u_access.access_data"]
-reason = "the fabric holds the access word from its request until the acknowledge; the core loads it on the synchronized request"
+reason = "the access fields are loaded at the address phase, the write data and a copy of LO_HOLD with the request, all in registers without reset that keep them through a fabric reset or an abort until the next request, which waits for the acknowledge and the settle count; the core loads them two to three core cycles after the fab_clk edge on which the request rises, on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -148,4 +148,4 @@ reason = "the core holds the read word from before its acknowledge until the nex
 scheme = "qualified"
 from   = ["u_access.fallback_count"]
 to     = ["u_ahb.fallback_copy"]
-reason = "the counter is static while the block is held idle; the fabric samples it while the synchronized IDLE is set"
+reason = "the counter is static while the block is held idle, and the fabric samples it while the synchronized IDLE is set; a core reset clears it and the copy, and a read whose address phase is sampled up to the fab_clk edge on which CORE_UP falls may return the old count, zero or a mix, as the interface description says in section 6"
