@@ -119,7 +119,11 @@ set_layout_estimate -figures $figures
 # The inner stages guide the equivalence check and leave the netlist as it
 # is. Without them eqcheck had no answer on the scan netlist after 6.5
 # minutes; with them it proved it in 21 s.
-synthesize -stages $report_dir/stages
+# Effort high also builds at the default effort and keeps the better by the
+# estimate. At the default effort a small change of the RTL moved rdoq_s8
+# from 76,011 to 81,901 cells (the mend of the fabric-reset crossing alone
+# gave 80,980); at high effort the same RTL gave 73,807 cells in 97 s.
+synthesize -effort high -stages $report_dir/stages
 
 write_netlist $netlist
 
