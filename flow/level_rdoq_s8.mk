@@ -42,6 +42,14 @@ ROUTE_SETUP_MARGIN   = 35
 RECOVER_SETUP_MARGIN = 30
 RECOVER_HOLD_MARGIN  = 12
 
+# Hold at the core_clk outputs is repaired on global routes to 50 ps against
+# the ports' mean clock arrival. With the usual 15 ps the first layout of the
+# mended traceback ring read +13.9 ps after routing and -2.3 ps on the
+# sign-off extraction at four level outputs, whose registers take the clock
+# 78 ps ahead of that mean; with 30 ps on every path it read +26.1 ps and
+# -8.4 ps, as the extraction's clock tree moves those registers earlier still.
+ROUTE_OUTPUT_HOLD_MARGIN = 50
+
 # Hold from every input port at FF keeps 20 ps for the integration
 PORT_HOLD_LEAST = 20
 

@@ -66,6 +66,15 @@ repair_timing -setup -setup_margin $setup_margin
 if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
     repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $setup_margin
 }
+
+# A level may repair the hold of its core_clk outputs to a margin of their
+# own (ROUTE_OUTPUT_HOLD_MARGIN, ps): a further minimum output delay of minus
+# that margin against the ports' mean clock arrival of the global routes,
+# which this stage keeps in its own reports and the final stage does not read.
+if {[info exists ::env(ROUTE_OUTPUT_HOLD_MARGIN)] && $::env(ROUTE_OUTPUT_HOLD_MARGIN) ne ""} {
+    set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(ROUTE_OUTPUT_HOLD_MARGIN)}] -add_delay \
+        [get_ports {coef_* lvl_*} -filter "direction == output"]
+}
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
 
 # Timing repair moves cells, which stretched scan_en leaves up to 95 um
