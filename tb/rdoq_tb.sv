@@ -1691,10 +1691,16 @@ module rdoq_tb;
             vector_root = $sformatf("tests/cases/s%0d", VECTOR_SURVIVORS);
     endfunction
 
+    // Vector folder of the run: ring_pairs_held plays the blocks of ring_pairs
+    // with the output held off at random
+    function automatic string vector_run();
+        vector_run = (test_name == "ring_pairs_held") ? "ring_pairs" : test_name;
+    endfunction
+
     // Folder of segment n: the run's folder, or its s<n> folders
     function automatic string segment_folder(input int n);
         string single;
-        single = $sformatf("%s/%s", vector_root(), test_name);
+        single = $sformatf("%s/%s", vector_root(), vector_run());
         if (file_exists({single, "/counts.hex"}))
             segment_folder = (n == 0) ? single : "";
         else if (file_exists($sformatf("%s/s%0d/counts.hex", single, n)))
@@ -2553,7 +2559,7 @@ module rdoq_tb;
         while (segment_count < 4 && segment_folder(segment_count) != "")
             segment_count++;
         if (segment_count == 0) begin
-            flow_error($sformatf("no vector folder %s/%s", vector_root(), test_name));
+            flow_error($sformatf("no vector folder %s/%s", vector_root(), vector_run()));
             $finish;
         end
         load_segment(0, segment_folder(0));
@@ -2613,6 +2619,14 @@ module rdoq_tb;
                     run_segments(0, SINK_READY, 1'b0);
                 if (full_pair_worst >= 0)
                     $display("FIGURE full_pair_cycles %0d", full_pair_worst);
+            end
+            "ring_pairs_held": begin
+                // Full blocks behind full blocks start while the reader,
+                // held by lvl_ready, still owes them words
+                if (segment_count != 4)
+                    flow_error("ring_pairs_held needs the segments s0 to s3 of ring_pairs");
+                else
+                    run_segments(0, SINK_RANDOM, 1'b0);
             end
             "reset_fab_edges": begin
                 if (!PROBES)
