@@ -501,31 +501,33 @@ Static drop, worst rail        1.22%
 -----------
 
 The register clock arrival of ``rdoq_s8`` is given below, from the clock
-report on its final layout in the release run R21 (``runs/r21_release.rst``),
-late arrival with the 5% derate. Its SRAM clock pins arrive between 407.2
-and 498.9 ps at SS and between 250.7 and 301.7 ps at FF. The mean arrival
-that the port budgets count from is 458.8 ps at SS and 289.4 ps at FF for
-``core_clk``, and 132.6 and 81.1 ps for ``fab_clk``
-(``rdoq_slow_arrival.txt``, ``rdoq_fast_arrival.txt``).
+report on its final layout in run R22 (``runs/r22_mend.rst``), late arrival
+with the 5% derate. Its SRAM clock pins arrive between 415.7 and 550.5 ps at
+SS and between 269.5 and 340.3 ps at FF. The mean arrival that the port
+budgets count from is 474.9 ps at SS and 303.3 ps at FF for ``core_clk``,
+and 111.7 and 67.0 ps for ``fab_clk`` (``rdoq_slow_arrival.txt``,
+``rdoq_fast_arrival.txt``). The skew of ``core_clk`` keeps 2.0 ps of the
+62.5 ps limit at SS; the traceback region's registers spread over 52 ps at
+FF.
 
 ==========  ======  ===============  ======  =========
 Clock       Corner  Least / most     Mean    Skew
 ==========  ======  ===============  ======  =========
-core_clk    SS      467.9 / 508.7    491.8   40.8 ps
-core_clk    FF      296.4 / 327.0    309.2   30.6 ps
-fab_clk     SS      140.4 / 148.0    142.6   7.5 ps
-fab_clk     FF      85.4 / 90.5      86.9    5.2 ps
+core_clk    SS      477.5 / 538.1    509.1   60.5 ps
+core_clk    FF      305.4 / 362.4    324.0   57.1 ps
+fab_clk     SS      113.9 / 124.1    121.0   10.2 ps
+fab_clk     FF      67.0 / 74.4      72.2    7.4 ps
 ==========  ======  ===============  ======  =========
 
 13.5 Test
 ---------
 
-The 6,772 scan flops stand on 16 chains: 15 of ``core_clk`` with 440 or 441
+The 6,813 scan flops stand on 16 chains: 15 of ``core_clk`` with 440 or 441
 flops each, balanced by count and ordered by place, and one of ``fab_clk``
-with 171. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
+with 203. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
 in ``rdoq``, ``scan_in[15]`` and ``scan_out[15]`` the fabric chain. The shift
 simulation passed through every chain of the final netlist in both clocks
-and each alone (R21).
+and each alone (R22).
 
 
 14. SLVT registers and clock gates
@@ -534,26 +536,24 @@ and each alone (R21).
 The kit update bans every SLVT gate of three or more inputs. The flow reads a
 gate as a combinational cell, so the SLVT scan flops and clock gates, which
 have four and three inputs, stay in both databases on the updated kit
-(specification, section 10). Their counts by master in the final DEFs, which
-``make strict-vt-timing`` also reports, are listed below: ``rdoq_eco`` as
-released in 1.1.2 (R18) and ``rdoq_s8`` of release 1.2 (R20). The recovery
-stage of ``rdoq_s8`` leaves every cell on a clock net at its voltage, so
-these cells keep the voltage that the repairs gave them. The one other SLVT
-flop of ``rdoq_s8`` in R18, a DFFHQNx1 without scan, had two inputs and fell
-under no reading of the rule.
+(specification, section 10). Their counts by master in the final DEFs of the
+mended RTL's layouts (R22), which ``make strict-vt-timing`` also reports, are
+listed below. The recovery stage of ``rdoq_s8`` leaves every cell on a clock
+net at its voltage, so these cells keep the voltage that the repairs gave
+them.
 
 ============================  ============  ===========
 Master                        ``rdoq_eco``  ``rdoq_s8``
 ============================  ============  ===========
-ICGx5p33DC_ASAP7_75t_SL       1             11
-ICGx6p67DC_ASAP7_75t_SL       0             10
-ICGx8DC_ASAP7_75t_SL          116           95
-SDFHx1_ASAP7_75t_SL           84            395
-SDFHx2_ASAP7_75t_SL           22            293
-SDFHx3_ASAP7_75t_SL           1             11
-SDFHx4_ASAP7_75t_SL           119           284
-Clock gates                   117           116
-Scan flops                    226           983
+ICGx5p33DC_ASAP7_75t_SL       12            10
+ICGx6p67DC_ASAP7_75t_SL       1             3
+ICGx8DC_ASAP7_75t_SL          98            102
+SDFHx1_ASAP7_75t_SL           124           226
+SDFHx2_ASAP7_75t_SL           101           319
+SDFHx3_ASAP7_75t_SL           2             3
+SDFHx4_ASAP7_75t_SL           96            342
+Clock gates                   111           115
+Scan flops                    323           890
 ============================  ============  ===========
 
 An integrator with the stricter reading, which bans these cells too, knows
@@ -562,25 +562,23 @@ twin, of the same footprint and pins, on a loaded copy of a database and
 times it before and after, one corner a session. ``STRICT_VT_LAYOUT``,
 ``STRICT_VT_SLOW_SPEF`` and ``STRICT_VT_FAST_SPEF`` name the database and
 its parasitics, by default the level's final database and hand-off SPEF. The
-figures are listed below, before and after the swap, for ``rdoq_eco`` on
-R18's database and sign-off SPEF and for ``rdoq_s8`` on R20's final database
-and its sign-off extraction.
+figures are listed below, before and after the swap, for ``rdoq_eco`` on its
+database and the ECO's extraction and for ``rdoq_s8`` on its final database
+and its sign-off extraction, both of the layouts that R22 signed off.
 
 ==================================  ================  ================
 Figure                              ``rdoq_eco``      ``rdoq_s8``
 ==================================  ================  ================
-Cells swapped to LVT                343               1,099
-Worst setup of core_clk at SS       +45.1 / +41.4 ps  +29.6 / +0.2 ps
-Worst hold of core_clk at FF        +13.0 / +13.0 ps  +13.1 / +13.9 ps
-Block leakage at SS, 100 C          3.065 / 2.950 mW  3.916 / 3.656 mW
+Cells swapped to LVT                434               1,005
+Worst setup of core_clk at SS       +25.6 / +12.8 ps  +29.5 / +2.6 ps
+Worst hold of core_clk at FF        +35.6 / +41.0 ps  +12.3 / +12.7 ps
+Block leakage at SS, 100 C          3.082 / 2.960 mW  3.925 / 3.669 mW
 ==================================  ================  ================
 
-No endpoint fails after the swap, but ``rdoq_s8`` keeps only 0.2 ps of
+No endpoint fails after the swap, but ``rdoq_s8`` keeps only 2.6 ps of
 setup slack, so an integrator with the stricter reading would need the
-recovery stage run again with these cells held at LVT. On R18's ``rdoq_s8``
-the same swap of 854 cells took setup from +46.1 to +27.6 ps. The setup
-figures before the swap lie 0.8 to 2.5 ps below the sign-off's. The
-sign-off reads a copy of the kit's sequential Liberty whose clock gates
-have no condition on their clock arc, and the worst paths pass through a
-clock gate, which is the likely cause but was not checked further. Leakage
-at TT was not measured here.
+recovery stage run again with these cells held at LVT. The figures before
+the swap come from this target's own sessions and were not compared with the
+sign-off's; for ``rdoq_eco`` its hold at FF reads 35.6 ps where the ECO's
+timing read 5.7 ps, which was not looked into. Leakage at TT was not
+measured here.

@@ -587,7 +587,7 @@ block takes more than e + 2 cycles with the output ready. The testbench checks
 every block of its runs with ``coef_valid`` and ``lvl_ready`` held high
 against e + 2, pairs of full and nearly full blocks that need 512, 513 and
 514 ring words and full blocks followed by short ones among them; in run R22
-(``runs/r22_release.rst``) none took longer. The workload run measured 33,133
+(``runs/r22_mend.rst``) none took longer. The workload run measured 33,133
 cycles for 33,117 cycles of e + 2, which is 1.0005, at ``SURVIVORS`` = 6 and at
 8.
 

@@ -2,8 +2,9 @@
 
 ![Final layout of rdoq_s8](doc/rdoq_s8_layout_small.png)
 
-Final layout of `rdoq_s8` from run R20b (`runs/r20_recovery.rst`), made by
-`make picture-small LEVEL=rdoq_s8`; the full-size pictures are in `doc/`.
+Final layout of `rdoq_s8` of the mended RTL from run R22
+(`runs/r22_mend.rst`), made by `make picture-small LEVEL=rdoq_s8`; the
+full-size pictures are in `doc/`.
 
 Dazaifu-RDOQ is the AV1 trellis quantization block of a 4K video encoder.
 It takes one transform block at a time (4x4 to 32x32, every transform class,
@@ -16,7 +17,20 @@ and 16 SRAM macros, `rdoq_eco`, the late kit update's ECO on it, and the
 derivative `rdoq_s8` with the planned eight survivors and 20 SRAMs, built on
 the updated kit from its first synthesis.
 
-This is release 1.2 (tag `v1.2`): the sources of commit 0042e5f, whose
+The RTL after release 1.2 is mended at the fabric reset's crossing (the
+core now loads the whole table word and the reset values of the
+configuration) and in the traceback ring (every block takes e + 2 cycles
+with the output ready), and every level is laid out again from it with two
+flow changes: synthesis at effort high and a hold margin at the outputs of
+`rdoq_s8`. Run R22 (`runs/r22_mend.rst`) built the three layouts from a
+clean clone of commit 4a429f3 and runs the sign-off command on them with
+`--record`, since a release run refuses to record. No release holds the
+mend yet: its release run, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout against the recorded figures, has not been made. The table
+below still gives the figures of release 1.2; R22 gives those of the mended
+layouts as far as they are measured.
+
+Release 1.2 (tag `v1.2`) is the sources of commit 0042e5f, whose
 release run R21 signed off all three levels with one command from a clean
 checkout, and the records and this README added on top. Release 1.2
 rebuilds `rdoq_s8` with timing that agrees from stage to stage
@@ -155,6 +169,24 @@ Closed in release 1.1:
 
 Still open:
 
+- The release of the mended RTL: its layouts are built and under the
+  sign-off command's recorded run (R22), and its release run from a clean
+  checkout has not been made.
+- On the mended layout of `rdoq_s8` the worst input-port hold at FF is
+  19.4 ps, from `scan_in[15]` into the fabric chain, against the 20 ps of
+  `make port-hold` (`signoff/pending`); the skew of `core_clk` is 60.5 ps at
+  SS against the 62.5 ps limit; the timing gate misses by more than in 1.2
+  (survivor loop +7.1 ps at placement against 60, four groups under 0 after
+  a trial global route), while the routed layout meets setup with +29.5 ps.
+- The frozen outlines start at 47.71% (`rdoq`) and 47.90% (`rdoq_s8`)
+  utilization on the smaller netlists of synthesis at effort high, against
+  the 48% at which they were sized.
+- Two mutants of the mended ring writer survive the sign-off's draw: bit 2
+  of the newest block's base (`tests/cases/mutants/newest_base_bit2.patch`
+  passes every run of `tb/run_bench.sh` too, since the words that a block
+  owes are the reader's next reads) and the decision word's wait flag held
+  at 1 (the patch `decision_waited_at_once.patch` fails `long_short` in
+  `tb/run_bench.sh`, the sign-off's bench did not catch its mutant).
 - The timing gate of `rdoq_s8` stays missed after three attempts and a
   rerun with the corrected estimates: the survivor loop keeps +58.7 ps at
   placement against 60, while after a trial global route every group meets
@@ -182,7 +214,7 @@ Still open:
   target gives a counterexample, a core reset right after the address
   phase of the control write that clears HOLD, and its proof on the whole
   block was undecided (`make mutant-hold-fall`, `tools/README.rst`).
-  The locked bench does not catch it.
+  The bench does not catch it.
 - A data phase of the slave that is open while both resets are asserted
   ends with OKAY, so such a write is lost without an ERROR
   (`doc/interface.rst`, section 9).
@@ -240,8 +272,8 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI, both levels side by side. For `rdoq`: model self-checks, vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (the layout check's bad inputs included), equivalence of that netlist with the RTL, scan shift simulation, four-state simulation, the level code's range over all 16,384 levels (and its refusal of a bad copy), `signoff run --early` on the placed layout, and the view and ECO checks on their bad inputs. For `rdoq_s8`: `signoff run --only lock,design,bench`, the flow through global placement with its constraint and layout checks (banned cells included), and `signoff run --early` on that layout |
-| `make bench` | All bench runs on the RTL of `rdoq` |
+| `make test` | The test command of CI, both levels side by side. For `rdoq`: model self-checks, vectors, `signoff run --only lock,design,bench,coverage,mutants`, the own bench (`make bench`), the flow through global placement with its checks (the layout check's bad inputs included), equivalence of that netlist with the RTL, scan shift simulation, four-state simulation, the level code's range over all 16,384 levels (and its refusal of a bad copy), `signoff run --early` on the placed layout, and the view and ECO checks on their bad inputs. For `rdoq_s8`: `signoff run --only lock,design,bench`, the own bench at eight survivors, the flow through global placement with its constraint and layout checks (banned cells included), and `signoff run --early` on that layout |
+| `make bench` | The project's own bench (`tb/run_bench.sh`): every run with the design probes that the sign-off's bench leaves out (each block's trellis cycles against e + 2, the crossing monitor, fabric-reset edge cases), at the survivor count of `LEVEL`; in CI and in the own checks of both levels |
 | `make final gds` | The flow from synthesis to the merged GDS under `build/rdoq/`; with `LEVEL=rdoq_s8` under `build/rdoq_s8/` |
 | `make gate LEVEL=rdoq_s8` | The timing gate on the placed layout of `rdoq_s8` |
 | `make eco eco-check` | The late kit update's ECO on the frozen layout of `rdoq`, under `build/rdoq_eco/`, and its own check |
