@@ -63,6 +63,13 @@ not give.
    R21   release 1.2, baseline           sign-off     +54.7   0       +5.9   0         0    8891   r21_release
    R21   release 1.2, ECO                sign-off     +47.6   0       +12.9  0         0    8939   r21_release
    R21   release 1.2, S = 8              sign-off     +29.5   0       +13.0  0         0    12149  r21_release
+   R22   T1 mended RTL, S = 8            final        +29.5   0       +13.8  0         0    13594  r22_mend
+   R22   T2 synthesis at effort high     final        +29.5   0       -2.3   0         0    12122  r22_mend
+   R22   T3 hold margin 30 ps, S = 8     final        +29.5   0       -8.4   0         0    12441  r22_mend
+   R22   T5 output hold 50 ps, S = 8     final        +29.5   0       +12.3  0         0    12172  r22_mend
+   R22   mended RTL, baseline            final        +38.9   0       +8.6   0         0    -      r22_mend
+   R22   gate, S = 8                     placement    +7.1    -       -      -         -    -      r22_mend
+   R22   gate, S = 8                     groute       -17.5   -       -      0         -    -      r22_mend
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
@@ -80,3 +87,10 @@ R19 read the layout of R18 stage by stage and built no layout; its gate rows
 come from ``make gate`` on the placed database of R20, whose stages up to
 routing R20a and R20b share. R20a's figures are the flow's final timing on
 the sign-off extraction.
+
+R22's trial rows are the flow's final timing on the sign-off extraction of
+``rdoq_s8``'s trial layouts (areas are the flow's design area less the
+macros' 16,902 um2); the baseline row is the flow's final timing of
+``rdoq``. Its gate rows come from ``make gate`` on T5's placement, which the
+clean clone rebuilt byte for byte; the global-route row gives the worst of
+the design.
