@@ -442,7 +442,9 @@ synthesis, so its one database already has the update's bans and
 capacitance, and there is no ECO. The differences are listed below, from
 the release run R11 for ``rdoq`` and the release run R21 for ``rdoq_s8``
 (``runs/r21_release.rst``), whose figures equal those of the recorded
-sign-off run R20b (``runs/r20_recovery.rst``).
+sign-off run R20b (``runs/r20_recovery.rst``). Sections 13.4, 13.5 and 14
+give the layouts of the mended RTL of run R22 (``runs/r22_mend.rst``),
+which no release holds yet; this table and section 13.3 give release 1.2.
 
 =================================  ========================  ========================
 Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R21)

@@ -170,12 +170,17 @@ goal, ran ``signoff run signoff/LEVEL.toml -D build=BUILD --record -j 8`` on
 the release attempt's build for ``rdoq_s8``, then ``rdoq``, then
 ``rdoq_eco``, one after another.
 
-At 07:05 UTC the sign-off of ``rdoq_s8`` had passed every check it had
+At 08:45 UTC the sign-off of ``rdoq_s8`` had passed every check it had
 finished (lock, placement, size, structure, grid, design, crossings, lvs,
 coverage, equiv, macros, power, routing, bench, gatesim, ir, rtl,
-electrical, parasitics, slack, corners, drc, mutants) and was running its
-constraint audit; the sign-offs of ``rdoq`` and ``rdoq_eco`` had not
-started. Their verdicts are not part of this record yet.
+electrical, parasitics, slack, corners, drc, mutants) and was still in its
+constraint audit, two single-thread timing sessions of about 6.7 GB each
+that had started at 06:27. The recorded sign-off of ``rdoq`` was started
+beside it at 07:45 from the release clone brought to commit ece1a94, and
+was stopped at 07:53, before it wrote anything, when the machine's free
+memory fell under 2 GB. ``rdoq`` and ``rdoq_eco`` have no recorded
+sign-off of the mended layouts, and ``runs/signoff.csv`` still holds the
+figures of 1.2.
 
 6. Figures
 ==========
@@ -187,9 +192,10 @@ checks in section 4.
 7. Not done
 ===========
 
-- A release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout that holds the figures recorded here. It takes about three hours
-  and was not started in this run.
+- The recorded sign-offs of the three levels (section 5), one at a time,
+  and then a release run: ``make signoff SIGNOFF_FLAGS=--release`` from a
+  clean checkout that holds the recorded figures. The release run takes
+  about three hours.
 - The worst input-port hold of ``rdoq_s8`` at FF is 19.4 ps against 20 ps
   (``signoff/pending``); the timing gate of ``rdoq_s8`` misses by more than
   in 1.2 (section 3).
@@ -201,3 +207,12 @@ checks in section 4.
 - The surviving mutants of section 1 and the known ones of the README.
 - ``make strict-vt-timing`` on ``rdoq_eco`` reads its hold at FF as 35.6 ps
   where the ECO's own timing reads 5.7 ps; this was not looked into.
+
+8. CI
+=====
+
+``.ci/run`` on a clean clone of commit ece1a94, in an empty environment
+(only a ``PATH`` of the system's folders) with an empty ``HOME``, passed in
+1,682 seconds, over the 20-minute aim: the sign-off of ``rdoq_s8`` ran
+beside it, and CI now also builds and runs the own bench at both survivor
+counts.

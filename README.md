@@ -23,12 +23,16 @@ configuration) and in the traceback ring (every block takes e + 2 cycles
 with the output ready), and every level is laid out again from it with two
 flow changes: synthesis at effort high and a hold margin at the outputs of
 `rdoq_s8`. Run R22 (`runs/r22_mend.rst`) built the three layouts from a
-clean clone of commit 4a429f3 and runs the sign-off command on them with
-`--record`, since a release run refuses to record. No release holds the
-mend yet: its release run, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout against the recorded figures, has not been made. The table
-below still gives the figures of release 1.2; R22 gives those of the mended
-layouts as far as they are measured.
+clean clone of commit 4a429f3 and ran the project's own checks on them; a
+release run refuses to record figures, so the sign-off command ran on them
+with `--record`, and the one of `rdoq_s8` had passed every check it had
+finished when the run was last read, its constraint audit still running.
+No level of the mended RTL is signed off yet, `runs/signoff.csv` holds the
+figures of 1.2, and no release holds the mend: the recorded sign-offs and
+then `make signoff SIGNOFF_FLAGS=--release` from a clean checkout are still
+to run. The table below still gives the figures of release 1.2, apart from
+the throughput row; R22 gives those of the mended layouts as far as they
+are measured.
 
 Release 1.2 (tag `v1.2`) is the sources of commit 0042e5f, whose
 release run R21 signed off all three levels with one command from a clean
@@ -169,9 +173,10 @@ Closed in release 1.1:
 
 Still open:
 
-- The release of the mended RTL: its layouts are built and under the
-  sign-off command's recorded run (R22), and its release run from a clean
-  checkout has not been made.
+- The release of the mended RTL: its layouts are built and checked by the
+  own checks (R22), but no level is signed off yet; the recorded sign-offs
+  of the three levels, one at a time, and then the release run from a clean
+  checkout are still to run.
 - On the mended layout of `rdoq_s8` the worst input-port hold at FF is
   19.4 ps, from `scan_in[15]` into the fabric chain, against the 20 ps of
   `make port-hold` (`signoff/pending`); the skew of `core_clk` is 60.5 ps at
@@ -290,6 +295,7 @@ give their results at eight survivors.
 `.ci/run` installs what it uses, `pytest` from the system's packages
 among them, and calls `make test`; with an empty environment (a `PATH` of
 the system's folders only) and an empty `HOME`, on a clean clone of commit
-bd23e5c, it passed in 587 seconds (`runs/r21_release.rst`, section 6).
+ece1a94, it passed in 1,682 seconds, over the 20-minute aim, with a
+sign-off running beside it (`runs/r22_mend.rst`, section 8).
 
 `build/` is a link to a folder under `/var/cache`, made by hand or by CI.
