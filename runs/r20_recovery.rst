@@ -36,7 +36,7 @@ a level with that setting runs.
   A twin of the other voltage has the same footprint and pins, so the
   routes stay as they are and no cell moves. Cells on a clock net keep
   their voltage, registers and clock gates among them, since their clock
-  pins load the tree's leaves. The laypnr repair's own power recovery
+  pins load the tree's leaves. The router's repair's own power recovery
   changed no cell on this layout, which is why the stage swaps cells itself.
 - The final stage times the sign-off extraction of the routes.
 - ``make port-hold`` measures hold from every input port at FF in a session
