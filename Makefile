@@ -121,9 +121,10 @@ checks-s8:
 
 # Every level from the sources to GDS, the late kit update's ECO, the
 # hand-off views of all three, the project's own checks, then the sign-off
-# command on each, one after another: a sign-off of rdoq_s8 holds up to
-# 40 GB while its timing runs, and beside that of rdoq it ran out of this
-# machine's 47 GB. Every part runs even when an earlier one fails.
+# command: rdoq and rdoq_eco side by side on 4 jobs each, then rdoq_s8 on 8.
+# A sign-off of rdoq_s8 holds up to 40 GB while its timing runs, and beside
+# another sign-off it ran out of this machine's 47 GB; that of rdoq held
+# 17.5 GB on 6 jobs. Every part runs even when an earlier one fails.
 # The release is make signoff SIGNOFF_FLAGS=--release, with no LEVEL given.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD_DIR)/signoff.failed
@@ -136,13 +137,20 @@ signoff:
 	@$(MAKE) --no-print-directory -j 2 layouts                 || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -k -j 2 checks-rdoq checks-s8 || touch $(SIGNOFF_FAILED)
 	@$(call make_folder,$(SIGNOFF_DIR))
-	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) -j 8 \
-	    || touch $(SIGNOFF_FAILED)
-	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) -j 8 \
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-rdoq signoff-rdoq-eco \
 	    || touch $(SIGNOFF_FAILED)
 	signoff run signoff/rdoq_s8.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_s8 $(SIGNOFF_FLAGS) -j 8 \
 	    || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a part failed, see above"; exit 1; fi
+
+# The sign-off command on rdoq and on rdoq_eco, for make signoff
+.PHONY: signoff-rdoq signoff-rdoq-eco
+
+signoff-rdoq:
+	signoff run signoff/rdoq.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq $(SIGNOFF_FLAGS) -j 4
+
+signoff-rdoq-eco:
+	signoff run signoff/rdoq_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/rdoq_eco $(SIGNOFF_FLAGS) -j 4
 
 # rdoq_s8 alone, from its sources to the sign-off command, for a release of
 # that level whose rdoq and rdoq_eco stand as released
