@@ -4,6 +4,11 @@
 include = "signoff/rdoq.limits.toml"
 design  = "design.json"
 
+# The constraint audit of each mode runs on one thread; on the layout of the
+# mended RTL its shift mode had not ended after the default hour in R23's
+# record run of rdoq, beside other runs: every tool's time-out is tripled
+patience = 3
+
 # Build folder; a trial layout elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build"
