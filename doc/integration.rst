@@ -566,14 +566,14 @@ times it before and after, one corner a session. ``STRICT_VT_LAYOUT``,
 its parasitics, by default the level's final database and hand-off SPEF. The
 figures are listed below, before and after the swap, for ``rdoq_eco`` on its
 database and the ECO's extraction and for ``rdoq_s8`` on its final database
-and its sign-off extraction, both of the layouts that R22 signed off.
+and its sign-off extraction, both of the layouts that R22 built.
 
 ==================================  ================  ================
 Figure                              ``rdoq_eco``      ``rdoq_s8``
 ==================================  ================  ================
 Cells swapped to LVT                434               1,005
 Worst setup of core_clk at SS       +25.6 / +12.8 ps  +29.5 / +2.6 ps
-Worst hold of core_clk at FF        +35.6 / +41.0 ps  +12.3 / +12.7 ps
+Worst hold of core_clk at FF        +6.5 / +5.3 ps    +12.3 / +12.7 ps
 Block leakage at SS, 100 C          3.082 / 2.960 mW  3.925 / 3.669 mW
 ==================================  ================  ================
 
@@ -581,6 +581,6 @@ No endpoint fails after the swap, but ``rdoq_s8`` keeps only 2.6 ps of
 setup slack, so an integrator with the stricter reading would need the
 recovery stage run again with these cells held at LVT. The figures before
 the swap come from this target's own sessions and were not compared with the
-sign-off's; for ``rdoq_eco`` its hold at FF reads 35.6 ps where the ECO's
-timing read 5.7 ps, which was not looked into. Leakage at TT was not
-measured here.
+sign-off's; the worst hold of ``rdoq_eco`` at FF over every clock, 5.7 ps
+before the swap and 5.3 after, equals the 5.7 ps of the ECO's own timing.
+Leakage at TT was not measured here.

@@ -205,8 +205,6 @@ checks in section 4.
   (``rdoq_s8``) utilization at the floorplan, against the 48% at which they
   were sized, since the netlists of synthesis at effort high are smaller.
 - The surviving mutants of section 1 and the known ones of the README.
-- ``make strict-vt-timing`` on ``rdoq_eco`` reads its hold at FF as 35.6 ps
-  where the ECO's own timing reads 5.7 ps; this was not looked into.
 
 8. CI
 =====
