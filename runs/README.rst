@@ -70,6 +70,8 @@ not give.
    R22   mended RTL, baseline            final        +38.9   0       +8.6   0         0    -      r22_mend
    R22   gate, S = 8                     placement    +7.1    -       -      -         -    -      r22_mend
    R22   gate, S = 8                     groute       -17.5   -       -      0         -    -      r22_mend
+   R23   mended, recorded, baseline      sign-off     +54.7   0       +6.6   0         0    8624   r23_record
+   R23   mended, no audit, S = 8         sign-off     +29.4   0       +12.3  0         0    11980  r23_record
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the

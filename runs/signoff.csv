@@ -1,21 +1,21 @@
 name,figure,value
-rdoq,bench_latency_32x32_cycles,920
-rdoq,bench_workload_cycles,33135
+rdoq,bench_latency_32x32_cycles,921
+rdoq,bench_workload_cycles,33133
 rdoq,bench_workload_positions,33117
-rdoq,cell_area_um2,8891.26
+rdoq,cell_area_um2,8623.88
 rdoq,core_area_um2,45456.6
 rdoq,die_area_um2,46612.2
 rdoq,excepted_endpoints,754
 rdoq,exceptions,26
-rdoq,hold_slack_ns,0.005892
+rdoq,hold_slack_ns,0.006593
 rdoq,max_delays_ns,1.25
 rdoq,period_ns,1.25
-rdoq,power_mw,123.228
-rdoq,setup_slack_ns,0.054676
-rdoq,synth_cells,54475
-rdoq,timed_endpoints,27840
-rdoq,wire_length_um,627984
-rdoq,workload_cycles_per_position,1.00054
+rdoq,power_mw,122.991
+rdoq,setup_slack_ns,0.054656
+rdoq,synth_cells,50916
+rdoq,timed_endpoints,27992
+rdoq,wire_length_um,602516
+rdoq,workload_cycles_per_position,1.00048
 rdoq_eco,bench_latency_32x32_cycles,920
 rdoq_eco,bench_workload_cycles,33135
 rdoq_eco,bench_workload_positions,33117
@@ -34,20 +34,16 @@ rdoq_eco,synth_cells,54475
 rdoq_eco,timed_endpoints,27840
 rdoq_eco,wire_length_um,628480
 rdoq_eco,workload_cycles_per_position,1.00054
-rdoq_s8,bench_latency_32x32_cycles,920
-rdoq_s8,bench_workload_cycles,33135
+rdoq_s8,bench_latency_32x32_cycles,921
+rdoq_s8,bench_workload_cycles,33133
 rdoq_s8,bench_workload_positions,33117
-rdoq_s8,cell_area_um2,12148.9
+rdoq_s8,cell_area_um2,11979.7
 rdoq_s8,core_area_um2,55444.7
 rdoq_s8,die_area_um2,56721
-rdoq_s8,excepted_endpoints,754
-rdoq_s8,exceptions,26
-rdoq_s8,hold_slack_ns,0.012992
-rdoq_s8,max_delays_ns,1.25
+rdoq_s8,hold_slack_ns,0.012291
 rdoq_s8,period_ns,1.25
-rdoq_s8,power_mw,152.021
-rdoq_s8,setup_slack_ns,0.029472
-rdoq_s8,synth_cells,75991
-rdoq_s8,timed_endpoints,31578
-rdoq_s8,wire_length_um,925559
-rdoq_s8,workload_cycles_per_position,1.00054
+rdoq_s8,power_mw,151.627
+rdoq_s8,setup_slack_ns,0.029396
+rdoq_s8,synth_cells,73787
+rdoq_s8,wire_length_um,890931
+rdoq_s8,workload_cycles_per_position,1.00048

@@ -23,16 +23,16 @@ configuration) and in the traceback ring (every block takes e + 2 cycles
 with the output ready), and every level is laid out again from it with two
 flow changes: synthesis at effort high and a hold margin at the outputs of
 `rdoq_s8`. Run R22 (`runs/r22_mend.rst`) built the three layouts from a
-clean clone of commit 4a429f3 and ran the project's own checks on them; a
-release run refuses to record figures, so the sign-off command ran on them
-with `--record`, and the one of `rdoq_s8` had passed every check it had
-finished when the run was last read, its constraint audit still running.
-No level of the mended RTL is signed off yet, `runs/signoff.csv` holds the
-figures of 1.2, and no release holds the mend: the recorded sign-offs and
-then `make signoff SIGNOFF_FLAGS=--release` from a clean checkout are still
-to run. The table below still gives the figures of release 1.2, apart from
-the throughput row; R22 gives those of the mended layouts as far as they
-are measured.
+clean clone of commit 4a429f3 and ran the project's own checks on them.
+Run R23 (`runs/r23_record.rst`) ran the sign-off command with `--record`
+on that build: `rdoq` passed every check and its figures are recorded;
+`rdoq_s8` passed every check but its constraint audit, which had not ended
+when its three-hour time-out stopped it, so its audit's four figures are
+not recorded; the record run of `rdoq_eco` was stopped unfinished. No release holds the mend yet: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout is still to run, and the
+constraint audit of `rdoq_s8` does not end within its time-out. The table
+below still gives the figures of release 1.2, apart from the throughput
+row; R23 gives the recorded figures of the mended layouts.
 
 Release 1.2 (tag `v1.2`) is the sources of commit 0042e5f, whose
 release run R21 signed off all three levels with one command from a clean
@@ -173,14 +173,19 @@ Closed in release 1.1:
 
 Still open:
 
-- The release of the mended RTL: its layouts are built and checked by the
-  own checks (R22), but no level is signed off yet; the recorded sign-offs
-  of the three levels, one at a time, and then the release run from a clean
-  checkout are still to run.
+- The release of the mended RTL. Its layouts are built and checked by the
+  own checks (R22) and `rdoq` has recorded sign-off figures (R23), but the
+  constraint audit of `rdoq_s8` had not ended after the three hours that
+  its time-out allows (its other 24 checks passed), the record run of
+  `rdoq_eco` was stopped unfinished, and no release run was made.
+  Beside other runs, the audit of `rdoq` took about an hour a mode, where
+  the whole sign-off of `rdoq` took 36 minutes in R21; the cause was not
+  found (`runs/r23_record.rst`, section 2).
 - On the mended layout of `rdoq_s8` the worst input-port hold at FF is
   19.4 ps, from `scan_in[15]` into the fabric chain, against the 20 ps of
   `make port-hold` (`signoff/pending`); the skew of `core_clk` is 60.5 ps at
-  SS against the 62.5 ps limit; the timing gate misses by more than in 1.2
+  SS against the 62.5 ps limit, its ends on small branches behind clock
+  gates that synthesis inferred (`runs/r23_record.rst`, section 4); the timing gate misses by more than in 1.2
   (survivor loop +7.1 ps at placement against 60, four groups under 0 after
   a trial global route), while the routed layout meets setup with +29.5 ps.
 - The frozen outlines start at 47.71% (`rdoq`) and 47.90% (`rdoq_s8`)
