@@ -49,8 +49,9 @@ module rdoq_ring_writer #(
 
     localparam LANE = 5 * SURVIVORS + 14;
 
-    // A block may start with up to this many of its words still to be freed
-    localparam [10:0] RING_AHEAD = 11'd2;
+    // A block may start with up to this many of its words still to be freed,
+    // the most by which the reader can lag a block that starts on time
+    localparam [10:0] RING_AHEAD = 11'd6;
 
     // ------------------------------------------------------------------------
     // Registers

@@ -2609,7 +2609,7 @@ module rdoq_tb;
             "reset_ahb": begin
                 run_reset_ahb();
             end
-            "ring_pairs", "short_behind": begin
+            "ring_pairs", "short_behind", "short_between": begin
                 throughput_run = 1'b1;
                 if (segment_count != 4)
                     flow_error($sformatf("%s needs the segments s0 to s3", test_name));

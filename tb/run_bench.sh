@@ -17,7 +17,7 @@ shift $(( $# > 0 ? 1 : 0 ))
 starts=${*:-zeros}
 root=$(cd "$(dirname "$0")/.." && pwd)
 period_ns=1.25
-runs="workload latency long_short zero_branch edges thresholds classes backpressure ahb reset_core reset_fab reset_ahb ring_pairs ring_pairs_held short_behind reset_fab_edges"
+runs="workload latency long_short zero_branch edges thresholds classes backpressure ahb reset_core reset_fab reset_ahb ring_pairs ring_pairs_held short_behind short_between reset_fab_edges"
 
 # Runs repeated at twice the period, 400 MHz in the core, as RUN@PERIOD
 slow_period_ns=2.5

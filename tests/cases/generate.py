@@ -383,6 +383,43 @@ def run_short_behind(rng, survivors):
     return segments
 
 
+def short_between_block(rng, segment, steps, e):
+    shape = (0, 0, rng.choice([0, 1, 2]), rng.randint(0, 1))
+    if e == 5:
+        return short_block_ending_low(rng, segment, steps, shape)
+    return make_block(rng, *shape, e=e, step=rng.randint(*steps))
+
+
+def run_short_between(rng, survivors):
+    # Full 32x32 blocks with 4x4 blocks between them: the full block behind
+    # reaches its initial step while the words of the full block ahead are
+    # still unread.  s0 and s1 alternate a full block of e = 1,024 with one
+    # 4x4 block of e = 0, 1, 2 or 4, seven pairs each.  s2 and s3 put 1 to 300
+    # 4x4 blocks between full blocks of e = 1,021 to 1,024, all of 257 words;
+    # at e = 1,021 the block's highest decision word is done after one step.
+    segments = []
+    for ends in ((0, 1), (2, 4)):
+        segment = realistic_segment(rng, survivors)
+        steps = typical_range(segment)
+        for e in ends:
+            for _ in range(7):
+                segment.add(full_block(rng, step=rng.randint(*steps)),
+                            short_between_block(rng, segment, steps, e))
+        segment.add(full_block(rng, step=rng.randint(*steps)))
+        segments.append(segment)
+    for counts in ((1, 2, 3, 4, 5, 6, 8, 12, 20, 40), (60, 150, 230, 260, 300)):
+        segment = realistic_segment(rng, survivors)
+        steps = typical_range(segment)
+        for n, count in enumerate(counts):
+            segment.add(make_block(rng, 3, 3, 0, rng.randint(0, 1), e=1024 - n % 4,
+                                   step=rng.randint(*steps)))
+            e = rng.choice([0, 1, 2, 4, 5])
+            segment.add(*[short_between_block(rng, segment, steps, e) for _ in range(count)])
+        segment.add(make_block(rng, 3, 3, 0, 0, e=1021, step=rng.randint(*steps)))
+        segments.append(segment)
+    return segments
+
+
 def run_zero_branch(rng, survivors):
     segment = realistic_segment(rng, survivors)
     steps = typical_range(segment)
@@ -746,6 +783,7 @@ RUNS = {
     "ring_pairs":      (113, run_ring_pairs),
     "short_behind":    (114, run_short_behind),
     "reset_fab_edges": (115, run_mix(300)),
+    "short_between":   (116, run_short_between),
 }
 
 
