@@ -394,9 +394,11 @@ def run_short_between(rng, survivors):
     # Full 32x32 blocks with 4x4 blocks between them: the full block behind
     # reaches its initial step while the words of the full block ahead are
     # still unread.  s0 and s1 alternate a full block of e = 1,024 with one
-    # 4x4 block of e = 0, 1, 2 or 4, seven pairs each.  s2 and s3 put 1 to 300
-    # 4x4 blocks between full blocks of e = 1,021 to 1,024, all of 257 words;
-    # at e = 1,021 the block's highest decision word is done after one step.
+    # 4x4 block of e = 0, 1, 2 or 4, seven pairs each.  s2 puts 1 to 40 4x4
+    # blocks of one e between full blocks of e = 1,021, whose highest decision
+    # word is done after one step; two blocks of e = 1 leave the reader
+    # furthest behind (specification section 5.5).  s3 puts 60 to 300 between
+    # full blocks of e = 1,021 to 1,024, all of 257 words.
     segments = []
     for ends in ((0, 1), (2, 4)):
         segment = realistic_segment(rng, survivors)
@@ -407,18 +409,19 @@ def run_short_between(rng, survivors):
                             short_between_block(rng, segment, steps, e))
         segment.add(full_block(rng, step=rng.randint(*steps)))
         segments.append(segment)
-    for counts in ((1, 2, 3, 4, 5, 6, 8, 12, 20, 40), (60, 150, 230, 260, 300)):
+    groups = (((1, 0), (2, 0), (3, 0), (6, 0), (40, 0), (1, 1), (2, 1), (3, 1), (6, 1), (40, 1),
+               (1, 2), (2, 2), (1, 4), (2, 4), (1, 5), (3, 5)),
+              ((60, 0), (150, 1), (230, 0), (260, 0), (300, 1)))
+    for n, group in enumerate(groups):
         segment = realistic_segment(rng, survivors)
         steps = typical_range(segment)
-        for n, count in enumerate(counts):
-            segment.add(make_block(rng, 3, 3, 0, rng.randint(0, 1), e=1024 - n % 4,
-                                   step=rng.randint(*steps)))
-            e = rng.choice([0, 1, 2, 4, 5])
+        for k, (count, e) in enumerate(group):
+            full_e = 1021 if n == 0 else 1024 - k % 4
+            segment.add(make_block(rng, 3, 3, 0, rng.randint(0, 1), e=full_e, step=rng.randint(*steps)))
             segment.add(*[short_between_block(rng, segment, steps, e) for _ in range(count)])
         segment.add(make_block(rng, 3, 3, 0, 0, e=1021, step=rng.randint(*steps)))
         segments.append(segment)
     return segments
-
 
 def run_zero_branch(rng, survivors):
     segment = realistic_segment(rng, survivors)
