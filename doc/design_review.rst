@@ -30,10 +30,11 @@ and the test or run that covers it. Bench runs are named by their folder in
      - Serious
      - The two macros form one 512-word ring interleaved by word. The reader
        alternates macros, and a finished word waits in a write register until
-       its macro is free. Two full blocks need 514 words, so a block starts
-       with up to two of its words still to be freed, and its first decision
-       word waits for them. The latency stays below 2,100 cycles (2,064
-       measured with a full-rate input, run R22).
+       its macro is free. Two full blocks need 514 words, and short blocks
+       between them up to four more, so a block starts with up to six of its
+       words still to be freed, and its first decision word waits for them.
+       The latency stays below 2,100 cycles (2,064 measured with a full-rate
+       input, run R24).
      - latency
    * - R2
      - A 32x32 block with e = 400, then 4x4 blocks with e = 10. With a
@@ -181,7 +182,7 @@ and the test or run that covers it. Bench runs are named by their folder in
        words a block. A final word takes its macro before the reader and a
        decision word waits at most one cycle, so short blocks behind a full
        block keep e + 2 cycles while the reader runs through them.
-     - long_short, short_behind
+     - long_short, short_behind, short_between
    * - R22
      - A single-slave bus wires HREADY from ``ahb_hreadyout``, which is 0
        during the fabric reset. After a fabric reset alone, or the power-up,

@@ -361,11 +361,12 @@ the row says so.
        not wait.
    * - Traceback ring
      - New block and words still to be read
-     - A block starts once its first word is free and at most two of its
+     - A block starts once its first word is free and at most six of its
        1 + ceil(e/4) words are still to be read. Its highest decision word,
        written first, waits until the reader has freed them. With the output
-       ready no cycle is lost, two full blocks (514 words of the 512)
-       included. With ``lvl_ready`` low the trellis and then the input wait.
+       ready no cycle is lost, two full blocks (514 words of the 512) with
+       short blocks between them included. With ``lvl_ready`` low the trellis
+       and then the input wait.
    * - HOLD and the coefficient port
      - HOLD set while a header is on the port
      - The order is free. The header is either taken, and its block runs to the

@@ -40,7 +40,7 @@ Block sizes                 width and height 4, 8, 16 or 32
 Transform classes           two-dimensional, horizontal, vertical
 Plane types                 luma, chroma
 Throughput                  e + 2 core cycles a block (e, initial end of block)
-Latency, 32x32 block        2,064 core cycles in R22, limit 2,100 (section 7)
+Latency, 32x32 block        2,064 core cycles in R24, limit 2,100 (section 7)
 Coefficient input           128-bit valid/ready, four positions a beat
 Level output                64-bit valid/ready, four levels a beat
 Control                     AHB-Lite slave, 32-bit words
@@ -377,7 +377,8 @@ every stage at once. It occurs when a ring write register is still occupied
 (section 5.5) or when the coefficient word of the next group has not been
 written yet. The tables and the coefficient buffer are then read again at the
 same address. A block that finds no room in the ring waits before its initial
-step and never stalls in the middle.
+step, and one that starts with words still to be freed stalls at its second
+decision word until the traceback has freed them (section 5.5).
 
 
 5. Memories and tables
@@ -468,11 +469,14 @@ positions, so this costs no throughput (``doc/interface.rst``, section 4).
 The two 256x256 macros form one ring of 512 words. Ring address a lies in macro
 a[0], row a[8:1], so consecutive words alternate macros. A block is given
 1 + G ring words at base .. base+G before its initial step starts, once its
-base word is free and at most two of its words are still to be freed. Those
-two are the oldest words of the ring, which the traceback frees next, and the
-block's highest decision words, which the trellis writes first: such a word
-waits in the write register until the ring owes no word. The words are laid
-out as follows.
+base word is free and at most six of its words are still to be freed. Those
+are the oldest words of the ring, which the traceback frees next, and the
+block's highest decision words, which the trellis writes first: the highest
+waits in the write register until the ring owes no word, and the trellis
+waits at the block's second decision word while it does. Six is the most
+that a block can owe when it starts on time with the output ready, and such
+a block owes nothing by the time its second decision word is due (bound at
+the end of this section). The words are laid out as follows.
 
 ===========  ==================================================================
 Address      Content
@@ -538,6 +542,60 @@ and ``lvl_ready`` reaches nothing but the queue. A level beat appears on the
 port two cycles after its word is taken, and every beat carries the E, rate
 and dist of its block.
 
+The bound of six owed words holds with the output ready, and is derived here
+in cycles of the trellis. For block B to start on time, the header queue
+must take its header, and give it its words, at the latest 7 cycles before
+B's initial step t_B, since the take runs ahead of the walk (section 4).
+Let A_1, A_2, ... be the blocks ahead of B, nearest first, with e_i
+positions, n_i = 1 + ceil(e_i/4) <= e_i + 1 words, and initial steps t_i,
+so that t_1 = t_B - (e_1 + 2). Three rules of the reader and the writer
+give the bound:
+
+* The reader takes a block's final word in the cycle after the block's final
+  step, from the write register if need be, and from then on frees at least
+  one word a cycle until it has caught up: one word read, and the skipped
+  words above E with it.
+* It loses a cycle only to a final word written to the macro it reads. A
+  final word is written in the initial step of the next block, so at most
+  one such cycle falls in each block's time.
+* A decision word costs it no cycle. Such a word holds the reader off its
+  macro only in the cycle after it waited, and the reader is then on the
+  other macro: it reads the same macro twice running only after a final
+  word took its cycle, when no decision word was waiting, or across a
+  skip, which frees a word without a cycle.
+
+Let A_k be the block that the reader starts on when it last caught up before
+the take; it starts in the cycle t_(k-1), after A_k's final step. Every word
+older than A_k is free then. At the take the ring holds A_1 to A_k less what
+the reader has freed since t_(k-1): at least one word a cycle over
+W = (e_1 + 2) + ... + (e_(k-1) + 2) - 7 cycles, less the final words F
+written in that time. Since n_k and n_B are at most 257, B owes at most
+
+   2 + n_1 + ... + n_(k-1) - max(0, W - F).
+
+If W <= 0, the blocks A_1 to A_(k-1) lie within the 7 cycles before t_B,
+and hold at most 4 words (two blocks of e = 1, for instance), so B owes at
+most 6. If W > 0, B owes at most 9 plus the sum over i < k of
+n_i - e_i - 2, which is -1 for e_i = 0 or 1 and less otherwise, plus 1 for
+each block A_m (m <= k-2) whose initial step, which takes the final word of
+A_(m+1), lies in the window. That leaves at most 0 for each such block and
+at most -1 for A_(k-1) and for each block whose initial step lies less than
+7 cycles before t_B. Either A_1 and A_2 are such blocks, or A_1 has
+e_1 >= 6, or e_1 + e_2 >= 4, and in every case the sum is -3 or less, so B
+owes at most 6. Two blocks of e = 1 after a full block reach 6, and so does
+a run of blocks of e = 0 after one, in which each final word takes the
+reader's cycle and the reader frees one word in two cycles, as fast as the
+blocks come.
+
+The reader frees the owed words by the end of cycle t_B + 1: between the take
+and then it has 9 cycles, less one for each initial step in the last 7
+cycles before t_B and one for t_B, and in each case above that leaves at
+least as many words as B owes. B's highest decision word is done at its
+first position step at the earliest, and its second one four steps later,
+so the write register is empty before the trellis hands it over. An
+allowance of five words makes B wait behind two blocks of e = 1; the bench
+run ``short_between`` shows it (section 7).
+
 
 6. Word formats and saturation
 ==============================
@@ -576,20 +634,22 @@ The trellis takes e + 2 cycles a block with the output ready. The input takes
 a beat of four positions at least every other cycle, and the traceback sends
 four positions a cycle, so neither limits a realistic mix of block sizes. A
 block occupies 1 + G ring words, so a full 32x32 block takes 257 words, and
-two full blocks need 514 words, two more than the ring holds. A block
-therefore starts with up to two of its words still held by the traceback of
-the blocks ahead (section 5.5). Its first decision word is done four cycles
-after its initial step at the latest, when the reader has freed them. A final
+two full blocks need 514 words, two more than the ring holds. Short blocks
+between two full blocks, whose words the reader has not reached when the
+second one is taken, add up to four. A block therefore starts with up to six
+of its words still held by the traceback of the blocks ahead, and the reader
+frees them before its second decision word is due (section 5.5). A final
 word takes its macro before the reader, and a decision word waits at most one
 cycle for the reader to move to the other macro, so the write registers are
 empty before the trellis sends its next word. No stream is known in which a
 block takes more than e + 2 cycles with the output ready. The testbench checks
 every block of its runs with ``coef_valid`` and ``lvl_ready`` held high
-against e + 2, pairs of full and nearly full blocks that need 512, 513 and
-514 ring words and full blocks followed by short ones among them; in run R22
-(``runs/r22_mend.rst``) none took longer. The workload run measured 33,133
-cycles for 33,117 cycles of e + 2, which is 1.0005, at ``SURVIVORS`` = 6 and at
-8.
+against e + 2: pairs of full and nearly full blocks that need 512, 513 and
+514 ring words, a full block followed by 100 short ones, full blocks
+alternating with 4x4 blocks of e = 0, 1, 2 and 4, and 1 to 300 4x4 blocks
+between full blocks; in run R24 (``runs/r24_ring.rst``) none took longer.
+The workload run measured 33,133 cycles for 33,117 cycles of e + 2, which is
+1.0005, at ``SURVIVORS`` = 6 and at 8.
 
 The worst latency, from the last coefficient beat in to the last level beat
 out with the output ready, is that of a full 32x32 block behind another full
@@ -621,7 +681,7 @@ over its blocks). Every run holding a 32x32 block prints
 latency run drives the case above. It sends six full 32x32 blocks back to
 back, each walked over all 1,024 positions and with its chosen end of block at
 1,024, then a 4x4 block and one more full block, with ``coef_valid`` and
-``lvl_ready`` held high throughout. In run R22 the full blocks from the third
+``lvl_ready`` held high throughout. In run R24 the full blocks from the third
 to the sixth each took 2,064 cycles from the last coefficient beat in to the
 last level beat out, at ``SURVIVORS`` = 6 and at 8, which is 1 cycle under
 the estimate of the table and 36 under the limit. Full blocks followed each

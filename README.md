@@ -73,7 +73,7 @@ figures equal those of its recorded sign-off run R20b.
 | core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +29.5 ps (1.1.2: +46.9 ps) |
 | Hold at FF | slack >= 0 | +5.9 ps | +12.95 ps | +13.0 ps (1.1.2: +13.7 ps) |
 | fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +975 ps) | met (shift setup +967 ps) | met (shift setup +759 ps) |
-| Throughput | e + 2 cycles a block (requirement); 1.02 cycles a position on the workload (limit) | mended RTL, own bench of R22 at 6 and 8 survivors: every block of every run with `coef_valid` and `lvl_ready` high takes e + 2 cycles (pairs of 32x32 blocks needing 512, 513 and 514 ring words, a full block followed by 100 blocks of e = 0, 1, 2 or 5); no stream is known that misses it; workload 1.0005 (33,133 cycles for 33,117 positions). The RTL of release 1.2 missed e + 2 on such streams (up to e + 10, and 1,035 cycles for e = 1,024 behind a full block, in R22's run of it) | the same RTL | the same RTL |
+| Throughput | e + 2 cycles a block (requirement); 1.02 cycles a position on the workload (limit) | own bench of R24 at 6 and 8 survivors: every block of every run with `coef_valid` and `lvl_ready` high takes e + 2 cycles (pairs of 32x32 blocks needing 512, 513 and 514 ring words, a full block followed by 100 blocks of e = 0, 1, 2 or 5, full blocks alternating with 4x4 blocks of e = 0, 1, 2 and 4, and 1 to 300 4x4 blocks between full blocks); no stream is known that misses it; workload 1.0005 (33,133 cycles for 33,117 positions). The RTL of release 1.2 missed e + 2 on such streams (up to e + 10, and 1,035 cycles for e = 1,024 behind a full block, in R22's run of it), and so did R22's RTL with full blocks and short blocks between them (up to e + 8, in R24's run of it) | the same RTL | the same RTL |
 | 32x32 latency, last coefficient to last level, worst case | 2,100 cycles | 2,082 cycles (full block behind a full block at the full input rate) | 2,082 cycles | 2,082 cycles |
 | Instances | about 50,000; at most 100,000 | 54,475 synthesized, 65,255 placed (no taps or fill) | 65,370 placed | 75,991 synthesized, 92,121 placed (1.1.2: 95,572) |
 | SRAMs | 2 x SURVIVORS + 4 | 16 at SURVIVORS = 6 | 16 | 20 at SURVIVORS = 8 |
