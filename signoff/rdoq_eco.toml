@@ -41,15 +41,15 @@ start = "$build/rdoq_eco/start/rdoq_final.def"
 keep  = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # ECO targets
-# Beyond the banned cells, the ECO may change 4% of the baseline's 62,462
-# placed instances, 2,498 rounded down. cells_resized also counts the 2,775
+# Beyond the banned cells, the ECO may change 4% of the baseline's 64,234
+# placed instances, 2,569 rounded down. cells_resized also counts the 2,761
 # banned instances of the frozen start, so the goal takes them off, and
 # scripts/eco_check.py fails unless each of them is swapped in place and no
 # banned instance is left.
 [[goal]]
 figure = "cells_changed"
-value  = "cells_added + cells_removed + cells_moved + cells_resized - 2775"
-max    = 2498
+value  = "cells_added + cells_removed + cells_moved + cells_resized - 2761"
+max    = 2569
 
 # Replacements fit the padding beside each banned cell
 [[goal]]
