@@ -9,7 +9,7 @@ ECO_GDS       = $(ECO_DIR)/rdoq_eco.gds
 ECO_START_DEF = $(ECO_DIR)/start/rdoq_final.def
 # Banned instances of the frozen start, which the sign-off goal
 # cells_changed takes off cells_resized
-ECO_SWAPS     = 2761
+ECO_SWAPS     = 2762
 
 .PHONY: eco eco-check eco-check-cases cell-causes slvt-causes
 

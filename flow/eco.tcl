@@ -186,6 +186,16 @@ if {[worst_slack -max -corner slow] < 0} {
 }
 repair_timing -hold -hold_margin 0 -setup_margin 0 -skip_buffer_removal
 
+# A net under case analysis carries no slew in timing, so the scan_en and
+# scan_mode trees are repaired again with their ports free, as in routing,
+# with 20% in hand. On the layout of the ring allowance of six the repairs
+# above left six scan enables at 0.338 ns in sign-off's extraction, and with
+# 20% in hand for the first repair an inverter of that tree went from x6 to
+# x1 and its scan enables read 0.528 ns, against 0.32.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # ============================================================================
 # Changed instances
 # ============================================================================

@@ -81,9 +81,12 @@ repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
 # (0.406 ns at clock gate and flop enables), so the limits are repaired again.
 # A net under case analysis carries no slew in timing, and setup repair had
 # left an INVx1 driving 20 scan enables at 0.361 ns in sign-off, so the
-# scan_en and scan_mode trees are repaired with their ports free.
+# scan_en and scan_mode trees are repaired with their ports free. They keep
+# 20% in hand: on the layout of the ring allowance of six an inverter of
+# setup repair drove 33 scan enables over 108 um, which this repair with 10%
+# in hand left at 0.321 ns in sign-off's extraction, against 0.32.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement

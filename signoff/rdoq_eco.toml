@@ -41,14 +41,14 @@ start = "$build/rdoq_eco/start/rdoq_final.def"
 keep  = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # ECO targets
-# Beyond the banned cells, the ECO may change 4% of the baseline's 64,234
-# placed instances, 2,569 rounded down. cells_resized also counts the 2,761
+# Beyond the banned cells, the ECO may change 4% of the baseline's 64,236
+# placed instances, 2,569 rounded down. cells_resized also counts the 2,762
 # banned instances of the frozen start, so the goal takes them off, and
 # scripts/eco_check.py fails unless each of them is swapped in place and no
 # banned instance is left.
 [[goal]]
 figure = "cells_changed"
-value  = "cells_added + cells_removed + cells_moved + cells_resized - 2761"
+value  = "cells_added + cells_removed + cells_moved + cells_resized - 2762"
 max    = 2569
 
 # Replacements fit the padding beside each banned cell
