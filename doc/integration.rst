@@ -443,8 +443,9 @@ capacitance, and there is no ECO. The differences are listed below, from
 the release run R11 for ``rdoq`` and the release run R21 for ``rdoq_s8``
 (``runs/r21_release.rst``), whose figures equal those of the recorded
 sign-off run R20b (``runs/r20_recovery.rst``). Sections 13.4, 13.5 and 14
-give the layouts of the mended RTL of run R22 (``runs/r22_mend.rst``),
-which no release holds yet; this table and section 13.3 give release 1.2.
+give the layouts of run R24 (``runs/r24_ring.rst``), of the RTL with the
+ring allowance of six, which no release holds yet; this table and section
+13.3 give release 1.2.
 
 =================================  ========================  ========================
 Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R21)
@@ -503,22 +504,21 @@ Static drop, worst rail        1.22%
 -----------
 
 The register clock arrival of ``rdoq_s8`` is given below, from the clock
-report on its final layout in run R22 (``runs/r22_mend.rst``), late arrival
-with the 5% derate. Its SRAM clock pins arrive between 415.7 and 550.5 ps at
-SS and between 269.5 and 340.3 ps at FF. The mean arrival that the port
-budgets count from is 474.9 ps at SS and 303.3 ps at FF for ``core_clk``,
-and 111.7 and 67.0 ps for ``fab_clk`` (``rdoq_slow_arrival.txt``,
-``rdoq_fast_arrival.txt``). The skew of ``core_clk`` keeps 2.0 ps of the
-62.5 ps limit at SS; the traceback region's registers spread over 52 ps at
-FF.
+report on its final layout in run R24 (``runs/r24_ring.rst``), late arrival
+with the 5% derate. Its SRAM clock pins arrive between 404.2 and 530.5 ps at
+SS and between 248.9 and 329.0 ps at FF. The mean arrival that the port
+budgets count from is 455.5 ps at SS and 288.7 ps at FF for ``core_clk``,
+and 112.3 and 69.9 ps for ``fab_clk`` (``rdoq_slow_arrival.txt``,
+``rdoq_fast_arrival.txt``). The skew of ``core_clk`` keeps 30.8 ps of the
+62.5 ps limit at SS.
 
 ==========  ======  ===============  ======  =========
 Clock       Corner  Least / most     Mean    Skew
 ==========  ======  ===============  ======  =========
-core_clk    SS      477.5 / 538.1    509.1   60.5 ps
-core_clk    FF      305.4 / 362.4    324.0   57.1 ps
-fab_clk     SS      113.9 / 124.1    121.0   10.2 ps
-fab_clk     FF      67.0 / 74.4      72.2    7.4 ps
+core_clk    SS      473.0 / 504.7    488.3   31.7 ps
+core_clk    FF      295.3 / 324.8    308.5   29.5 ps
+fab_clk     SS      119.9 / 123.5    121.8   3.6 ps
+fab_clk     FF      73.1 / 77.5      75.3    4.4 ps
 ==========  ======  ===============  ======  =========
 
 13.5 Test
@@ -529,7 +529,7 @@ flops each, balanced by count and ordered by place, and one of ``fab_clk``
 with 203. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
 in ``rdoq``, ``scan_in[15]`` and ``scan_out[15]`` the fabric chain. The shift
 simulation passed through every chain of the final netlist in both clocks
-and each alone (R22).
+and each alone (R24).
 
 
 14. SLVT registers and clock gates
@@ -539,7 +539,7 @@ The kit update bans every SLVT gate of three or more inputs. The flow reads a
 gate as a combinational cell, so the SLVT scan flops and clock gates, which
 have four and three inputs, stay in both databases on the updated kit
 (specification, section 10). Their counts by master in the final DEFs of the
-mended RTL's layouts (R22), which ``make strict-vt-timing`` also reports, are
+layouts of run R24, which ``make strict-vt-timing`` also reports, are
 listed below. The recovery stage of ``rdoq_s8`` leaves every cell on a clock
 net at its voltage, so these cells keep the voltage that the repairs gave
 them.
@@ -547,15 +547,15 @@ them.
 ============================  ============  ===========
 Master                        ``rdoq_eco``  ``rdoq_s8``
 ============================  ============  ===========
-ICGx5p33DC_ASAP7_75t_SL       12            10
-ICGx6p67DC_ASAP7_75t_SL       1             3
-ICGx8DC_ASAP7_75t_SL          98            102
-SDFHx1_ASAP7_75t_SL           124           226
-SDFHx2_ASAP7_75t_SL           101           319
-SDFHx3_ASAP7_75t_SL           2             3
-SDFHx4_ASAP7_75t_SL           96            342
-Clock gates                   111           115
-Scan flops                    323           890
+ICGx5p33DC_ASAP7_75t_SL       6             3
+ICGx6p67DC_ASAP7_75t_SL       3             28
+ICGx8DC_ASAP7_75t_SL          102           81
+SDFHx1_ASAP7_75t_SL           272           218
+SDFHx2_ASAP7_75t_SL           156           246
+SDFHx3_ASAP7_75t_SL           3             1
+SDFHx4_ASAP7_75t_SL           148           288
+Clock gates                   111           112
+Scan flops                    579           753
 ============================  ============  ===========
 
 An integrator with the stricter reading, which bans these cells too, knows
@@ -565,22 +565,23 @@ times it before and after, one corner a session. ``STRICT_VT_LAYOUT``,
 ``STRICT_VT_SLOW_SPEF`` and ``STRICT_VT_FAST_SPEF`` name the database and
 its parasitics, by default the level's final database and hand-off SPEF. The
 figures are listed below, before and after the swap, for ``rdoq_eco`` on its
-database and the ECO's extraction and for ``rdoq_s8`` on its final database
-and its sign-off extraction, both of the layouts that R22 built.
+database and the hand-off SPEF of the ECO (``make strict-vt-timing
+STRICT_VT_LAYOUT=build/rdoq_eco/rdoq_eco.odb`` with
+``build/rdoq_eco/handoff/rdoq_SS.spef`` and ``rdoq_FF.spef``) and for
+``rdoq_s8`` on its final database and hand-off SPEF (``make strict-vt-timing
+LEVEL=rdoq_s8``), both of the layouts of run R24.
 
 ==================================  ================  ================
 Figure                              ``rdoq_eco``      ``rdoq_s8``
 ==================================  ================  ================
-Cells swapped to LVT                434               1,005
-Worst setup of core_clk at SS       +25.6 / +12.8 ps  +29.5 / +2.6 ps
-Worst hold of core_clk at FF        +6.5 / +5.3 ps    +12.3 / +12.7 ps
-Block leakage at SS, 100 C          3.082 / 2.960 mW  3.925 / 3.669 mW
+Cells swapped to LVT                690               865
+Worst setup of core_clk at SS       +72.8 / +53.5 ps  +29.5 / -1.7 ps
+Worst hold of core_clk at FF        +13.3 / +12.6 ps  +12.6 / +14.0 ps
+Block leakage at SS, 100 C          3.386 / 3.216 mW  3.741 / 3.515 mW
 ==================================  ================  ================
 
-No endpoint fails after the swap, but ``rdoq_s8`` keeps only 2.6 ps of
-setup slack, so an integrator with the stricter reading would need the
-recovery stage run again with these cells held at LVT. The figures before
-the swap come from this target's own sessions and were not compared with the
-sign-off's; the worst hold of ``rdoq_eco`` at FF over every clock, 5.7 ps
-before the swap and 5.3 after, equals the 5.7 ps of the ECO's own timing.
-Leakage at TT was not measured here.
+After the swap two endpoints of ``rdoq_s8`` miss setup at SS, by up to
+1.7 ps, so an integrator with the stricter reading would need the recovery
+stage run again with these cells held at LVT; ``rdoq_eco`` keeps 53.5 ps.
+The figures come from this target's own sessions and were not compared with
+the sign-off's. Leakage at TT was not measured here.

@@ -72,6 +72,13 @@ not give.
    R22   gate, S = 8                     groute       -17.5   -       -      0         -    -      r22_mend
    R23   mended, recorded, baseline      sign-off     +54.7   0       +6.6   0         0    8624   r23_record
    R23   mended, no audit, S = 8         sign-off     +29.4   0       +12.3  0         0    11980  r23_record
+   R24   L1 ring allowance 6, baseline   final        +70.1   0       +7.0   0         0    -      r24_ring
+   R24   L1 ring allowance 6, S = 8      final        +29.5   0       +12.4  0         0    -      r24_ring
+   R24   L2 scan-enable slews, baseline  final        +71.9   0       +5.0   0         0    -      r24_ring
+   R24   L2 scan-enable slews, S = 8     final        +29.5   0       +12.6  0         0    -      r24_ring
+   R24   L2, recorded, baseline          sign-off     +86.5   0       +3.9   0         0    8753   r24_ring
+   R24   L2, recorded, ECO               sign-off     +73.0   0       +12.6  0         0    8797   r24_ring
+   R24   L2, no audit, S = 8             sign-off     +29.6   0       +12.7  0         0    12297  r24_ring
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
@@ -96,3 +103,7 @@ macros' 16,902 um2); the baseline row is the flow's final timing of
 ``rdoq``. Its gate rows come from ``make gate`` on T5's placement, which the
 clean clone rebuilt byte for byte; the global-route row gives the worst of
 the design.
+
+R24's final rows are the flow's final timing on the sign-off extraction of
+its two layouts; its recorded sign-off figures are in that record,
+section 4.

@@ -2,9 +2,8 @@
 
 ![Final layout of rdoq_s8](doc/rdoq_s8_layout_small.png)
 
-Final layout of `rdoq_s8` of the mended RTL from run R22
-(`runs/r22_mend.rst`), made by `make picture-small LEVEL=rdoq_s8`; the
-full-size pictures are in `doc/`.
+Final layout of `rdoq_s8` from run R24 (`runs/r24_ring.rst`), made by
+`make picture-small LEVEL=rdoq_s8`; the full-size pictures are in `doc/`.
 
 Dazaifu-RDOQ is the AV1 trellis quantization block of a 4K video encoder.
 It takes one transform block at a time (4x4 to 32x32, every transform class,
@@ -19,20 +18,22 @@ the updated kit from its first synthesis.
 
 The RTL after release 1.2 is mended at the fabric reset's crossing (the
 core now loads the whole table word and the reset values of the
-configuration) and in the traceback ring (every block takes e + 2 cycles
-with the output ready), and every level is laid out again from it with two
-flow changes: synthesis at effort high and a hold margin at the outputs of
-`rdoq_s8`. Run R22 (`runs/r22_mend.rst`) built the three layouts from a
-clean clone of commit 4a429f3 and ran the project's own checks on them.
-Run R23 (`runs/r23_record.rst`) ran the sign-off command with `--record`
-on that build: `rdoq` passed every check and its figures are recorded;
-`rdoq_s8` passed every check but its constraint audit, which had not ended
-when its three-hour time-out stopped it, so its audit's four figures are
-not recorded; the record run of `rdoq_eco` was stopped unfinished. No release holds the mend yet: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout is still to run, and the
-constraint audit of `rdoq_s8` does not end within its time-out. The table
-below still gives the figures of release 1.2, apart from the throughput
-row; R23 gives the recorded figures of the mended layouts.
+configuration) and in the traceback ring: a block may start with up to six
+of its words still to be freed, the bound of specification section 5.5, so
+that every block takes e + 2 cycles with the output ready, full blocks with
+short blocks between them included. Every level is laid out again from it
+with three flow changes: synthesis at effort high, a hold margin at the
+outputs of `rdoq_s8`, and 20% in hand for the slews of the scan-enable
+trees in routing and in the ECO. Run R24 (`runs/r24_ring.rst`) built the
+three layouts in the working copy, ran the project's own checks on them and
+ran the sign-off command with `--record` on them: `rdoq` (28 checks) and
+`rdoq_eco` (29) gave SIGNOFF PASS; `rdoq_s8` passed 23 checks, missed its
+power goal by 0.014 mW (152.57 against 152.55 mW), and its constraint audit
+was stopped unfinished, so its four audit checks failed. No release
+holds these layouts yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout is still to run. The table below still gives the figures of
+release 1.2, apart from the throughput row; section 4 of R24 gives the
+recorded figures of the new layouts.
 
 Release 1.2 (tag `v1.2`) is the sources of commit 0042e5f, whose
 release run R21 signed off all three levels with one command from a clean
@@ -173,22 +174,29 @@ Closed in release 1.1:
 
 Still open:
 
-- The release of the mended RTL. Its layouts are built and checked by the
-  own checks (R22) and `rdoq` has recorded sign-off figures (R23), but the
-  constraint audit of `rdoq_s8` had not ended after the three hours that
-  its time-out allows (its other 24 checks passed), the record run of
-  `rdoq_eco` was stopped unfinished, and no release run was made.
-  Beside other runs, the audit of `rdoq` took about an hour a mode, where
-  the whole sign-off of `rdoq` took 36 minutes in R21; the cause was not
-  found (`runs/r23_record.rst`, section 2).
-- On the mended layout of `rdoq_s8` the worst input-port hold at FF is
-  19.4 ps, from `scan_in[15]` into the fabric chain, against the 20 ps of
-  `make port-hold` (`signoff/pending`); the skew of `core_clk` is 60.5 ps at
-  SS against the 62.5 ps limit, its ends on small branches behind clock
-  gates that synthesis inferred (`runs/r23_record.rst`, section 4); the timing gate misses by more than in 1.2
-  (survivor loop +7.1 ps at placement against 60, four groups under 0 after
-  a trial global route), while the routed layout meets setup with +29.5 ps.
-- The frozen outlines start at 47.71% (`rdoq`) and 47.90% (`rdoq_s8`)
+- The release of the RTL with the ring allowance of six. Its layouts are
+  built and checked by the own checks and recorded by the sign-off command
+  in R24 (section 4 of that record gives what passed); no release run was
+  made.
+- The constraint audit of `rdoq_s8` is slow: in R24 each mode of `rdoq`
+  took about 20 minutes, but in `rdoq_s8`'s session of `shift` the searches
+  inside each clock took about 13 minutes and the check of what the
+  exceptions cover had not ended after 30, where an own OpenROAD session on
+  the same layout and SDC runs each such search in 0.1 to 11 s
+  (`runs/r24_ring.rst`, section 5). The cause was not found, and that
+  session was stopped by hand, so the audit figures of `rdoq_s8` are still
+  not recorded.
+- The power of `rdoq_s8` at the workload is 152.57 mW in R24, over the
+  goal of 152.55 mW in `signoff/rdoq_s8.toml` (1.2's goal): the new
+  synthesis gave 317 um2 more cell area in the flow than R22's layout.
+- On the layout of R24 the worst input-port hold of `rdoq_s8` at FF is
+  14.2 ps, from `scan_in[2]` into a chain of the end-of-block cost array,
+  against the 20 ps of `make port-hold` (`signoff/pending`). The timing
+  gate misses as in R22 (survivor loop +7.1 ps at placement against 60,
+  four groups under 0 after a trial global route, `runs/r22_mend.rst`),
+  while the routed layout meets setup with +29.5 ps; the gate was not rerun
+  on R24's layout.
+- The frozen outlines start at 47.62% (`rdoq`) and 47.72% (`rdoq_s8`)
   utilization on the smaller netlists of synthesis at effort high, against
   the 48% at which they were sized.
 - Two mutants of the mended ring writer survive the sign-off's draw: bit 2
@@ -208,10 +216,11 @@ Still open:
   SRAMs' 2.578 mW are 89.8% of it and no layout change reaches them
   (`signoff/pending`). The standard cells' leakage falls 41.8%.
 - The recovery stage keeps registers and clock gates at their voltage
-  (983 SLVT scan flops and 116 SLVT clock gates in `rdoq_s8`); with them
-  at LVT, setup keeps +0.2 ps (`doc/integration.rst`, section 14). Its
-  LVT-to-RVT rounds kept 759 cells only. A scan stitch that keeps each hop
-  on one clock leaf was not tried.
+  (753 SLVT scan flops and 112 SLVT clock gates in `rdoq_s8` of R24); with
+  them at LVT, two endpoints miss setup at SS by up to 1.7 ps
+  (`doc/integration.rst`, section 14). Its LVT-to-RVT rounds kept 759
+  cells only. A scan stitch that keeps each hop on one clock leaf was not
+  tried.
 - One mutant survives at eight survivors, bit 17 of the majority in the
   second carry-save stage of a rate choice (`rtl/rdoq_carry_save.v`,
   line 18). The term it drops is the AND of the level code's bits 4 and 3,
