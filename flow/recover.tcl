@@ -120,6 +120,24 @@ proc driver_slack {cell} {
     return $worst
 }
 
+# Worst setup slack at the outputs of the cells that a cell drives. The
+# timer carries the worst slew at each pin, so a slower output slew also
+# slows a load's other arcs, on paths through none of the swapped cell's pins.
+proc load_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slack [cell_slack [get_cells -of_objects $load] slack_max]
+            if {$slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
 proc limit_misses {report} {
     report_check_types -max_slew -max_capacitance -violators > $report
     set handle [open $report]
@@ -177,16 +195,17 @@ foreach from {SL L} {
 
         # Half of the swapped cells on failing paths go back at a time,
         # those with the least slack first. A swap also changes the load on
-        # the cell's drivers, which can miss the margin on a path through
-        # none of the swapped cells, so where none is found the search
-        # widens by 2 ps at a time before the whole round goes back.
+        # the cell's drivers and the slew at its loads, which can miss the
+        # margin on a path through none of the swapped cells, so their
+        # slack counts too, and where none is found the search widens by
+        # 2 ps at a time before the round's swaps go back by halves.
         set widening 0
         while {[worst_setup] < $setup_margin - $tolerance || [worst_hold] < $hold_margin - $tolerance} {
             set losers {}
             foreach swap $round {
                 lassign $swap cell master target
                 if {[get_property $cell ref_name] ne $target} continue
-                set setup_slack [expr {min([cell_slack $cell slack_max], [driver_slack $cell]) - $setup_margin - $widening}]
+                set setup_slack [expr {min([cell_slack $cell slack_max], [driver_slack $cell], [load_slack $cell]) - $setup_margin - $widening}]
                 set hold_slack  [expr {[cell_slack $cell slack_min] - $hold_margin}]
                 if {$setup_slack < 0 || $hold_slack < 0} {
                     lappend losers [list [expr {min($setup_slack, $hold_slack)}] $cell $master]
@@ -197,13 +216,21 @@ foreach from {SL L} {
                     incr widening 2
                     continue
                 }
+                set standing {}
                 foreach swap $round {
                     lassign $swap cell master target
                     if {[get_property $cell ref_name] eq $target} {
-                        replace_cell $cell $master
+                        lappend standing [list [expr {min([cell_slack $cell slack_max], [driver_slack $cell], [load_slack $cell])}] $cell $master]
                     }
                 }
-                break
+                if {![llength $standing]} break
+                set standing [lsort -real -index 0 $standing]
+                foreach swap [lrange $standing 0 [expr {([llength $standing] - 1) / 2}]] {
+                    lassign $swap slack cell master
+                    replace_cell $cell $master
+                }
+                set widening 0
+                continue
             }
             set losers [lsort -real -index 0 $losers]
             foreach loser [lrange $losers 0 [expr {([llength $losers] - 1) / 2}]] {
