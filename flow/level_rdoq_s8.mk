@@ -50,8 +50,12 @@ RECOVER_HOLD_MARGIN  = 12
 # -8.4 ps, as the extraction's clock tree moves those registers earlier still.
 ROUTE_OUTPUT_HOLD_MARGIN = 50
 
-# Hold from every input port at FF keeps 20 ps for the integration
+# Hold from every input port at FF keeps 20 ps for the integration. The
+# routing stage repairs the core_clk scan inputs to 15 ps more than its own
+# margin: on the layout of the ring allowance of six its 15 ps left 14.2 ps
+# from scan_in[2] in the fast corner's session alone.
 PORT_HOLD_LEAST = 20
+ROUTE_SCAN_IN_HOLD_MARGIN = 15
 
 # Rows kept empty beneath each macro's south halo, whose rails reach no
 # strap of the core grid; in R15 a clock buffer there dropped VSS by 2.54%

@@ -75,6 +75,14 @@ if {[info exists ::env(ROUTE_OUTPUT_HOLD_MARGIN)] && $::env(ROUTE_OUTPUT_HOLD_MA
     set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(ROUTE_OUTPUT_HOLD_MARGIN)}] -add_delay \
         [get_ports {coef_* lvl_*} -filter "direction == output"]
 }
+
+# A level may likewise repair the hold from its core_clk scan inputs to a
+# margin of their own (ROUTE_SCAN_IN_HOLD_MARGIN, ps): a further minimum
+# input delay of minus that margin on scan_in[0] to scan_in[14]
+if {[info exists ::env(ROUTE_SCAN_IN_HOLD_MARGIN)] && $::env(ROUTE_SCAN_IN_HOLD_MARGIN) ne ""} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(ROUTE_SCAN_IN_HOLD_MARGIN)}] -add_delay \
+        [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { format "scan_in\[%d\]" $chain }]]
+}
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
 
 # Timing repair moves cells, which stretched scan_en leaves up to 95 um
