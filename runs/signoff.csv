@@ -40,10 +40,14 @@ rdoq_s8,bench_workload_positions,33117
 rdoq_s8,cell_area_um2,12297
 rdoq_s8,core_area_um2,55444.7
 rdoq_s8,die_area_um2,56721
+rdoq_s8,excepted_endpoints,754
+rdoq_s8,exceptions,26
 rdoq_s8,hold_slack_ns,0.01269
+rdoq_s8,max_delays_ns,1.25
 rdoq_s8,period_ns,1.25
-rdoq_s8,power_mw,152.567
+rdoq_s8,power_mw,152.507
 rdoq_s8,setup_slack_ns,0.02959
 rdoq_s8,synth_cells,72797
+rdoq_s8,timed_endpoints,31734
 rdoq_s8,wire_length_um,920687
 rdoq_s8,workload_cycles_per_position,1.00048
