@@ -440,24 +440,20 @@ clocks, modes, budgets, throughput and latency are those of ``rdoq``, so a
 top can take either. It is built on the late kit update from its first
 synthesis, so its one database already has the update's bans and
 capacitance, and there is no ECO. The differences are listed below, from
-the release run R11 for ``rdoq`` and the release run R21 for ``rdoq_s8``
-(``runs/r21_release.rst``), whose figures equal those of the recorded
-sign-off run R20b (``runs/r20_recovery.rst``). Sections 13.4, 13.5 and 14
-give the layouts of run R24 (``runs/r24_ring.rst``), of the RTL with the
-ring allowance of six, which no release holds yet; this table and section
-13.3 give release 1.2.
+the release run R25 of release 1.3 (``runs/r25_release.rst``); sections
+13.3 to 13.5 and 14 give the same layouts.
 
 =================================  ========================  ========================
-Item                               ``rdoq`` (R11)            ``rdoq_s8`` (R21)
+Item                               ``rdoq`` (R25)            ``rdoq_s8`` (R25)
 =================================  ========================  ========================
 Survivors, SRAMs                   6, 16                     8, 20
 Kit                                as installed, then ECO    updated from the start
-Synthesized cells, registers       54,475, 6,034             75,991, 6,792
-Placed cells, no taps or fill      65,255                    92,121
+Synthesized cells, registers       50,589, 6,075             72,797, 6,833
+Placed cells, no taps or fill      64,236                    94,419
 Die                                428.382 x 108.810 um      473.148 x 119.880 um
-Setup at SS, hold at FF            +54.7 ps, +5.9 ps         +29.5 ps, +13.0 ps
-Hold on input ports at FF          +6.5 ps (R20)             +22.9 ps
-SLVT share                         8.8%                      3.2%
+Setup at SS, hold at FF            +86.5 ps, +3.9 ps         +29.6 ps, +12.7 ps
+Hold on input ports at FF          +2.5 ps                   +26.4 ps
+SLVT share                         17.5%                     3.3%
 Extraction                         kit's rules               update's rules
 Hand-off views                     ``build/rdoq/handoff/``   ``build/rdoq_s8/handoff/``
 =================================  ========================  ========================
@@ -489,14 +485,14 @@ M9 straps, 43 of ``VDD`` and 44 of ``VSS``, 1.6 um wide from y = 1.071 to
 specification's power per instance (8 x 4 + 8 x 3 + 2 x 6 + 2 x 9), against
 72 mW at six survivors; with the 45.8 mW that their Liberty views give at
 the workload, the SRAMs draw 131.8 mW. The figures of the sign-off on the
-bench's workload at the typical corner are listed below (R21); the worst
+bench's workload at the typical corner are listed below (R25); the worst
 rail is ``VSS``, and ``VDD`` drops 1.04%.
 
 =============================  ===========
 Figure                         ``rdoq_s8``
 =============================  ===========
-Power at the workload          152.0 mW
-of it, SRAMs                   131.8 mW
+Power at the workload          152.53 mW
+of it, SRAMs                   131.85 mW
 Static drop, worst rail        1.22%
 =============================  ===========
 
@@ -504,21 +500,21 @@ Static drop, worst rail        1.22%
 -----------
 
 The register clock arrival of ``rdoq_s8`` is given below, from the clock
-report on its final layout in run R24 (``runs/r24_ring.rst``), late arrival
-with the 5% derate. Its SRAM clock pins arrive between 404.2 and 530.5 ps at
-SS and between 248.9 and 329.0 ps at FF. The mean arrival that the port
-budgets count from is 455.5 ps at SS and 288.7 ps at FF for ``core_clk``,
-and 112.3 and 69.9 ps for ``fab_clk`` (``rdoq_slow_arrival.txt``,
-``rdoq_fast_arrival.txt``). The skew of ``core_clk`` keeps 30.8 ps of the
-62.5 ps limit at SS.
+report on its final layout of run R25 (``runs/r25_release.rst``), late
+arrival with the 5% derate. Its SRAM clock pins arrive between 405.9 and
+532.8 ps at SS and between 250.2 and 330.8 ps at FF. The mean arrival that
+the port budgets count from is 456.2 ps at SS and 289.2 ps at FF for
+``core_clk``, and 111.4 and 69.6 ps for ``fab_clk``
+(``rdoq_slow_arrival.txt``, ``rdoq_fast_arrival.txt``). The skew of
+``core_clk`` keeps 29.1 ps of the 62.5 ps limit at SS.
 
 ==========  ======  ===============  ======  =========
 Clock       Corner  Least / most     Mean    Skew
 ==========  ======  ===============  ======  =========
-core_clk    SS      473.0 / 504.7    488.3   31.7 ps
-core_clk    FF      295.3 / 324.8    308.5   29.5 ps
-fab_clk     SS      119.9 / 123.5    121.8   3.6 ps
-fab_clk     FF      73.1 / 77.5      75.3    4.4 ps
+core_clk    SS      473.5 / 506.9    489.1   33.4 ps
+core_clk    FF      297.1 / 322.6    308.9   25.5 ps
+fab_clk     SS      118.5 / 121.9    120.9   3.4 ps
+fab_clk     FF      72.5 / 76.3      75.0    3.8 ps
 ==========  ======  ===============  ======  =========
 
 13.5 Test
@@ -529,7 +525,10 @@ flops each, balanced by count and ordered by place, and one of ``fab_clk``
 with 203. Each ``scan_in`` and ``scan_out`` pair serves the same clock as
 in ``rdoq``, ``scan_in[15]`` and ``scan_out[15]`` the fabric chain. The shift
 simulation passed through every chain of the final netlist in both clocks
-and each alone (R24).
+and each alone (R25). Hold from every input port at FF, in a session of
+the fast corner alone, keeps 26.4 ps (``make port-hold LEVEL=rdoq_s8``,
+R25): the routing stage repairs the ``core_clk`` scan inputs to 15 ps
+beyond its own hold margin.
 
 
 14. SLVT registers and clock gates
@@ -539,7 +538,8 @@ The kit update bans every SLVT gate of three or more inputs. The flow reads a
 gate as a combinational cell, so the SLVT scan flops and clock gates, which
 have four and three inputs, stay in both databases on the updated kit
 (specification, section 10). Their counts by master in the final DEFs of the
-layouts of run R24, which ``make strict-vt-timing`` also reports, are
+layouts of run R25 (``rdoq_eco``'s equal to R24's byte for byte), which
+``make strict-vt-timing`` also reports, are
 listed below. The recovery stage of ``rdoq_s8`` leaves every cell on a clock
 net at its voltage, so these cells keep the voltage that the repairs gave
 them.
@@ -569,19 +569,20 @@ database and the hand-off SPEF of the ECO (``make strict-vt-timing
 STRICT_VT_LAYOUT=build/rdoq_eco/rdoq_eco.odb`` with
 ``build/rdoq_eco/handoff/rdoq_SS.spef`` and ``rdoq_FF.spef``) and for
 ``rdoq_s8`` on its final database and hand-off SPEF (``make strict-vt-timing
-LEVEL=rdoq_s8``), both of the layouts of run R24.
+LEVEL=rdoq_s8``), both of the layouts of run R25.
 
 ==================================  ================  ================
 Figure                              ``rdoq_eco``      ``rdoq_s8``
 ==================================  ================  ================
 Cells swapped to LVT                690               865
-Worst setup of core_clk at SS       +72.8 / +53.5 ps  +29.5 / -1.7 ps
-Worst hold of core_clk at FF        +13.3 / +12.6 ps  +12.6 / +14.0 ps
-Block leakage at SS, 100 C          3.386 / 3.216 mW  3.741 / 3.515 mW
+Worst setup of core_clk at SS       +72.8 / +53.5 ps  +29.6 / +1.1 ps
+Worst hold of core_clk at FF        +13.3 / +12.6 ps  +12.7 / +14.3 ps
+Block leakage at SS, 100 C          3.386 / 3.216 mW  3.735 / 3.508 mW
 ==================================  ================  ================
 
-After the swap two endpoints of ``rdoq_s8`` miss setup at SS, by up to
-1.7 ps, so an integrator with the stricter reading would need the recovery
-stage run again with these cells held at LVT; ``rdoq_eco`` keeps 53.5 ps.
+After the swap ``rdoq_s8`` keeps 1.1 ps of setup at SS, under the 25 ps
+of its goal, so an integrator with the stricter reading would need the
+recovery stage run again with these cells held at LVT; ``rdoq_eco`` keeps
+53.5 ps.
 The figures come from this target's own sessions and were not compared with
 the sign-off's. Leakage at TT was not measured here.

@@ -79,6 +79,11 @@ not give.
    R24   L2, recorded, baseline          sign-off     +86.5   0       +3.9   0         0    8753   r24_ring
    R24   L2, recorded, ECO               sign-off     +73.0   0       +12.6  0         0    8797   r24_ring
    R24   L2, no audit, S = 8             sign-off     +29.6   0       +12.7  0         0    12297  r24_ring
+   R25   T1 recovery rounds, S = 8       final        +29.5   0       +12.6  0         0    -      r25_release
+   R25   T2 scan-input hold, S = 8       final        +29.6   0       +12.7  0         0    -      r25_release
+   R25   release 1.3, baseline           sign-off     +86.5   0       +3.9   0         0    8753   r25_release
+   R25   release 1.3, ECO                sign-off     +73.0   0       +12.6  0         0    8797   r25_release
+   R25   release 1.3, S = 8              sign-off     +29.6   0       +12.7  0         0    12299  r25_release
    ====  ==============================  ===========  ======  ======  =====  ========  ===  =====  ===================
 
 R04's route figures come from trial copies of the working tree; the
@@ -107,3 +112,6 @@ the design.
 R24's final rows are the flow's final timing on the sign-off extraction of
 its two layouts; its recorded sign-off figures are in that record,
 section 4.
+
+R25's final rows are the flow's final timing on the sign-off extraction of
+its two trial layouts of ``rdoq_s8``; T2 is the layout of release 1.3.

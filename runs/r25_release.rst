@@ -159,3 +159,113 @@ flag held at 1, and ``hold_fall`` of ``rtl/rdoq_core_access.v``; the control
 draw set one aside and proved one equivalent. The frozen check of
 ``rdoq_eco`` found no change of logic, placement, clock tree, pins, pin order
 or outline.
+
+5. Release, part B: rdoq_s8
+===========================
+
+Commit ad8d923 adds the scan-input hold margin of ``rdoq_s8`` (section 6)
+and commit d0f80e1 the record of section 3. At 03:22 a clean clone of
+ad8d923 beside the locked limits, with an empty build folder, ran ``make
+layout-s8`` (to 03:35); its final DEF equals T2's byte for byte
+(``1fd709981070...``). The clone was then brought to d0f80e1, which
+changes only ``runs/``, with ``git pull --ff-only``, and ran ``make
+signoff-s8 SIGNOFF_FLAGS=--release`` from 03:36 in that clean checkout.
+Its build folder was not empty: it held the layout built in the same clone
+at ad8d923, and the command's layout step rebuilt nothing, since the flow
+redoes a stage when its inputs' content changes and none had. The command
+then built the hand-off views, ran the own checks of ``rdoq_s8`` and ran
+``signoff run --release`` with 8 jobs. It ended at 05:57 with status 0.
+
+The own checks passed: view check PASS, SCAN-SIM PASS (16 chains, 6,813
+flops), 18 bench runs BENCH PASS, XPROP PASS, level-code PASS, the layout
+checks PASS, SLVT 3.3% of instances, skew of ``core_clk`` 33.4 ps at SS
+and 25.5 ps at FF, and port hold 26.4 ps against 20. The sign-off gave
+**SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and
+faults not applicable), goals 8 of 8 and the record check 19 of 19; its
+constraint audit ended last, 8,114 s into the run (audit sessions from
+04:01).
+
+.. table:: Figures of part B, rdoq_s8
+
+   ==================================  ====================
+   Figure                              ``rdoq_s8``
+   ==================================  ====================
+   Setup at SS, func                   +29.6 ps
+   Hold at FF                          +12.7 ps
+   Setup at SS, shift                  +820.6 ps
+   Synthesized cells, registers        72,797, 6,833
+   Placed cells                        94,419
+   Cell area                           12,298.6 um2
+   Power at the workload               152.528 mW (goal 152.553)
+   of it, SRAMs                        131.85 mW
+   Leakage at TT                       2.724 mW (goal 2.8266)
+   Static drop                         1.22% VSS, 1.04% VDD
+   Wire                                920,726 um
+   Timed endpoints                     31,734
+   Coverage, lines and branches        99.7%, 99.4%
+   Mutants, all and control            28/30, 18/20
+   ==================================  ====================
+
+The mutants that survived are bit 17 of the majority in
+``rtl/rdoq_carry_save.v`` and the three of part A.
+
+8. Not done
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` was not run as one command on
+one commit: at the audit times of section 3 it would have taken about four
+and a half hours, so release 1.3 used the Makefile's per-level targets, and
+part B did not start from an empty build folder (section 5). CI was not
+run by hand on R25's commits. The timing gate (section 7) and the block
+leakage target of ``rdoq_s8`` stay open in ``signoff/pending``.
+
+6. Scan-input hold of rdoq_s8
+=============================
+
+On R24's layout ``make port-hold LEVEL=rdoq_s8`` read 14.2 ps from
+``scan_in[2]`` into a chain of the end-of-block cost array, and 16.6 ps on a
+second chain head, against its 20 ps; every other input path had more than
+20 ps. The routing stage repairs hold to 15 ps with both corners loaded. In
+T2 (commit ad8d923) it repairs the ``core_clk`` scan inputs to 15 ps more,
+by a further minimum input delay of -15 ps on ``scan_in[0]`` to
+``scan_in[14]`` before its hold repair (``ROUTE_SCAN_IN_HOLD_MARGIN`` in
+``flow/level_rdoq_s8.mk``). T2 was built from synthesis in the scratch
+clone (01:38 to 01:52), since the level's settings are an input of every
+stage; its synthesis netlist and placed DEF equal R24's byte for byte
+(``089e352bc96e...``, ``aa9f829ebce9...``), and the routing stage's repairs
+took another course from there:
+
+.. code-block:: text
+
+   T2 route:    setup +49.4 ps, hold at FF +13.9 ps (flow's timing)
+   T2 recover:  end SL 3,076  L 36,540  R 54,803, 30,698 cells swapped,
+                setup 29.6 ps, hold 12.7 ps, no slew or capacitance miss
+   T2 final:    setup +29.6 ps, hold +12.7 ps, design area 29,393 um2 (29,391)
+   make port-hold LEVEL=rdoq_s8:   CHECK PASS port hold 26.4 ps, at least 20.0 ps
+   signoff run --only power (01:52 to 02:10):   152.528 mW (goal 152.553)
+
+T2 keeps 0.025 mW under the power goal, against T1's 0.046 mW: its
+recovery left 195 more SLVT and 1,041 more LVT cells. The working copy at
+ad8d923 rebuilt every level with ``make -j 2 layouts`` (02:16 to 02:29):
+``rdoq``'s synthesis netlist and final DEF and ``rdoq_eco``'s DEF are those
+of part A byte for byte, and ``rdoq_s8``'s final DEF is T2's. The own
+checks of ``rdoq_s8`` on it (``make -k checks-s8``) passed, and ``make
+strict-vt-timing LEVEL=rdoq_s8`` read setup at SS +29.6 ps as built and
++1.1 ps with the 865 SLVT registers and clock gates at LVT, with no failing
+endpoint (``doc/integration.rst``, section 14).
+
+7. Timing gate of rdoq_s8
+=========================
+
+``make gate LEVEL=rdoq_s8`` in the working copy at ad8d923 (04:30 to
+04:40), on the placed database that R24 and R25 share, missed, as in R22
+(``signoff/pending``):
+
+.. code-block:: text
+
+   placement estimates, least 60 ps:   survivor loop +32.5, rate paths of slots 0 to 7
+                                       +25.5 +20.2 +4.2 +3.7 +15.9 +18.7 +25.9 +31.5
+   trial global route, least 0 ps:     survivor loop -1.1, rate paths +29.1 +23.5 +24.9
+                                       +21.9 +1.9 +14.0 +36.7 +46.6
+
+The routed and recovered layout meets setup at SS with +29.6 ps.

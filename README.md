@@ -2,7 +2,7 @@
 
 ![Final layout of rdoq_s8](doc/rdoq_s8_layout_small.png)
 
-Final layout of `rdoq_s8` from run R24 (`runs/r24_ring.rst`), made by
+Final layout of `rdoq_s8` from run R25 (`runs/r25_release.rst`), made by
 `make picture-small LEVEL=rdoq_s8`; the full-size pictures are in `doc/`.
 
 Dazaifu-RDOQ is the AV1 trellis quantization block of a 4K video encoder.
@@ -16,24 +16,22 @@ and 16 SRAM macros, `rdoq_eco`, the late kit update's ECO on it, and the
 derivative `rdoq_s8` with the planned eight survivors and 20 SRAMs, built on
 the updated kit from its first synthesis.
 
-The RTL after release 1.2 is mended at the fabric reset's crossing (the
-core now loads the whole table word and the reset values of the
-configuration) and in the traceback ring: a block may start with up to six
-of its words still to be freed, the bound of specification section 5.5, so
-that every block takes e + 2 cycles with the output ready, full blocks with
-short blocks between them included. Every level is laid out again from it
-with three flow changes: synthesis at effort high, a hold margin at the
-outputs of `rdoq_s8`, and 20% in hand for the slews of the scan-enable
-trees in routing and in the ECO. Run R24 (`runs/r24_ring.rst`) built the
-three layouts in the working copy, ran the project's own checks on them and
-ran the sign-off command with `--record` on them: `rdoq` (28 checks) and
-`rdoq_eco` (29) gave SIGNOFF PASS; `rdoq_s8` passed 23 checks, missed its
-power goal by 0.014 mW (152.57 against 152.55 mW), and its constraint audit
-was stopped unfinished, so its four audit checks failed. No release
-holds these layouts yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout is still to run. The table below still gives the figures of
-release 1.2, apart from the throughput row; section 4 of R24 gives the
-recorded figures of the new layouts.
+Release 1.3 holds the RTL mended after release 1.2 at the fabric reset's
+crossing (the core now loads the whole table word and the reset values of
+the configuration) and in the traceback ring: a block may start with up to
+six of its words still to be freed, the bound of specification section 5.5,
+so that every block takes e + 2 cycles with the output ready, full blocks
+with short blocks between them included. Every level is laid out again from
+it, with synthesis at effort high, a hold margin at the outputs and at the
+scan inputs of `rdoq_s8`, 20% in hand for the slews of the scan-enable trees
+in routing and in the ECO, and a recovery stage of `rdoq_s8` that keeps more
+of each round of threshold-voltage swaps. Run R25 (`runs/r25_release.rst`)
+made the release in two parts, each from a clean checkout with an empty
+build folder: `rdoq` and `rdoq_eco` from commit 64e5c41, and `rdoq_s8` with
+`make signoff-s8 SIGNOFF_FLAGS=--release` from commit d0f80e1,
+which adds the scan-input hold margin of `rdoq_s8` and its recorded audit
+figures and leaves `rdoq` and `rdoq_eco` as they were (their synthesis
+netlists and final DEFs rebuilt byte for byte at that commit). All three levels gave **SIGNOFF PASS** (`rdoq` 29, `rdoq_eco` 30 and `rdoq_s8` 29 checks passed).
 
 Release 1.2 (tag `v1.2`) is the sources of commit 0042e5f, whose
 release run R21 signed off all three levels with one command from a clean
@@ -56,46 +54,63 @@ keep as released.
 
 The table gives each target of the specification and its limits
 (`signoff/rdoq.limits.toml`, `signoff/rdoq_s8.limits.toml`) against the
-figures measured in the release run R21 (`runs/r21_release.rst`): from a
-clean checkout of commit 0042e5f with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` built the three layouts and their
-views, ran the project's own checks and the ECO check, and ran
-`signoff run --release` on `signoff/rdoq.toml`, `signoff/rdoq_eco.toml` and
-`signoff/rdoq_s8.toml`, one after another, in 165 minutes. The three
-levels gave **SIGNOFF PASS** (`rdoq` 29, `rdoq_eco` 30 and `rdoq_s8` 29
-checks passed), with every recorded figure within the record check's
-bounds. The final DEFs of `rdoq` and `rdoq_eco` and both synthesis netlists
-are equal byte for byte to those of R18, so their figures equal R18's and
-R11's apart from the latency that the worst-case run measures; `rdoq_s8`'s
-figures equal those of its recorded sign-off run R20b.
+figures of release 1.3, run R25 (`runs/r25_release.rst`). Part A, from a
+clean checkout of commit 64e5c41 with an empty build folder, built the
+layout of `rdoq` and its ECO and their views, ran the project's own checks
+and the ECO check, and ran `signoff run --release` on `signoff/rdoq.toml`
+and `signoff/rdoq_eco.toml`: **SIGNOFF PASS** with 29 and 30 checks
+passed. Part B ran `make signoff-s8 SIGNOFF_FLAGS=--release` from a clean
+checkout of commit d0f80e1: **SIGNOFF PASS** with 29 checks passed, goals 8 of 8, and the make command ended with status 0. Every recorded figure lay within
+the record check's bounds. Own checks are marked as such; the rest are the
+sign-off's figures.
 
-| Target | Limit | `rdoq` (R21) | `rdoq_eco` (R21) | `rdoq_s8` (R21) |
+| Target | Limit | `rdoq` (R25) | `rdoq_eco` (R25) | `rdoq_s8` (R25) |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +54.7 ps | +47.6 ps | +29.5 ps (1.1.2: +46.9 ps) |
-| Hold at FF | slack >= 0 | +5.9 ps | +12.95 ps | +13.0 ps (1.1.2: +13.7 ps) |
-| fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +975 ps) | met (shift setup +967 ps) | met (shift setup +759 ps) |
-| Throughput | e + 2 cycles a block (requirement); 1.02 cycles a position on the workload (limit) | own bench of R24 at 6 and 8 survivors: every block of every run with `coef_valid` and `lvl_ready` high takes e + 2 cycles (pairs of 32x32 blocks needing 512, 513 and 514 ring words, a full block followed by 100 blocks of e = 0, 1, 2 or 5, full blocks alternating with 4x4 blocks of e = 0, 1, 2 and 4, and 1 to 300 4x4 blocks between full blocks); no stream is known that misses it; workload 1.0005 (33,133 cycles for 33,117 positions). The RTL of release 1.2 missed e + 2 on such streams (up to e + 10, and 1,035 cycles for e = 1,024 behind a full block, in R22's run of it), and so did R22's RTL with full blocks and short blocks between them (up to e + 8, in R24's run of it) | the same RTL | the same RTL |
-| 32x32 latency, last coefficient to last level, worst case | 2,100 cycles | 2,082 cycles (full block behind a full block at the full input rate) | 2,082 cycles | 2,082 cycles |
-| Instances | about 50,000; at most 100,000 | 54,475 synthesized, 65,255 placed (no taps or fill) | 65,370 placed | 75,991 synthesized, 92,121 placed (1.1.2: 95,572) |
+| core_clk setup at SS, 5% OCV | 800 MHz, slack >= 0 | +86.5 ps | +73.0 ps | +29.6 ps (1.2: +29.5 ps) |
+| Hold at FF | slack >= 0 | +3.9 ps | +12.6 ps | +12.7 ps (1.2: +13.0 ps) |
+| fab_clk, scan shift | 400 MHz; 100 MHz | met in both modes (shift setup +788 ps) | met (shift setup +758 ps) | met (shift setup +821 ps) |
+| Throughput | e + 2 cycles a block (requirement); 1.02 cycles a position on the workload (limit) | own bench at 6 and 8 survivors (18 runs in the own checks of R25): every block of every run with `coef_valid` and `lvl_ready` high takes e + 2 cycles (pairs of 32x32 blocks needing 512, 513 and 514 ring words, a full block followed by 100 blocks of e = 0, 1, 2 or 5, full blocks alternating with 4x4 blocks of e = 0, 1, 2 and 4, and 1 to 300 4x4 blocks between full blocks); no stream is known that misses it; workload 1.0005 (33,133 cycles for 33,117 positions). The RTL of release 1.2 missed e + 2 on such streams (up to e + 10, and 1,035 cycles for e = 1,024 behind a full block, in R22's run of it), and so did R22's RTL with full blocks and short blocks between them (up to e + 8, in R24's run of it) | the same RTL | the same RTL |
+| 32x32 latency, last coefficient to last level, worst case | 2,100 cycles | 2,064 cycles (full block behind a full block at the full input rate) | 2,064 cycles | 2,064 cycles |
+| Instances | about 50,000; at most 100,000 | 50,589 synthesized, 64,236 placed (no taps or fill) | 64,278 placed | 72,797 synthesized, 94,419 placed |
 | SRAMs | 2 x SURVIVORS + 4 | 16 at SURVIVORS = 6 | 16 | 20 at SURVIVORS = 8 |
 | Die area | `rdoq`: at most 46,613 um2; `rdoq_s8`: at most 56,721 um2, its frozen outline | 46,612 um2 (428.382 x 108.810 um) | the same outline and pins | 56,721 um2 (473.148 x 119.880 um), frozen |
-| Starting utilization | 48% | 48.35% at floorplan, 52.4% final | 52.5% final | 48.34% at floorplan, 52.7% final |
-| SLVT share | at most 25% of instances | 8.8% | 8.8% | 3.2% (1.1.2: 17.2%) |
-| Leakage at TT on the workload's activity | 1.2: 15% below 1.1.2 | 2.206 mW | 2.207 mW | block 2.748 mW (1.1.2: 2.871, 4.3% lower, pending), standard cells 0.170 mW (1.1.2: 0.293, 41.8% lower) |
-| Worst input-port hold at FF (own check, fast corner alone) | 1.2: at least 20 ps at `rdoq_s8` | +6.5 ps | - | +22.9 ps (1.1.2: +18.1 ps) |
-| Power at the workload | 1.2: at most 152.553 mW at `rdoq_s8` | 123.2 mW | 123.6 mW | 152.0 mW (1.1.2: 152.6 mW) |
+| Starting utilization | 48% | 47.62% at floorplan, 52.1% final | 52.1% final | 47.72% at floorplan, 53.0% final |
+| SLVT share (own check) | at most 25% of instances | 17.5% | - | 3.3% |
+| Leakage at TT on the workload's activity | 1.2: 15% below 1.1.2 | 2.265 mW | 2.267 mW | block 2.724 mW (1.1.2: 2.871, 5.1% lower, pending), standard cells 0.146 mW (1.1.2: 0.293, 50% lower) |
+| Worst input-port hold at FF (own check, fast corner alone) | 1.2: at least 20 ps at `rdoq_s8` | +2.5 ps | - | +26.4 ps (1.2: +22.9 ps) |
+| Power at the workload | 1.2: at most 152.553 mW at `rdoq_s8` | 123.3 mW | 123.7 mW | 152.53 mW (1.2: 152.0 mW) |
 | Routing layers | signals to M7, power on M8 and M9 | met | met | met |
-| Static IR drop | 2.5% per rail | 1.20% | 1.20% | 1.22% (`VSS`), 1.04% (`VDD`) |
-| Scan | 16 chains of at most 500 flops | 16 chains of 171 to 390, shift simulated through all | shift simulated through all | 15 chains of 440 or 441 and one of 171, shift simulated through all |
-| core_clk skew at the registers | 62.5 ps (5% of the period) | 43.0 ps (sign-off), 42.7 ps (own clock report at SS) | 43.8 ps (sign-off) | 40.8 ps (own clock report at SS), 30.6 ps at FF |
+| Static IR drop | 2.5% per rail | 1.32% (`VDD`) | 1.31% (`VDD`) | 1.22% (`VSS`), 1.04% (`VDD`) |
+| Scan | 16 chains of at most 500 flops | 16 chains, 6,055 flops, shift simulated through all | shift not simulated on the ECO's netlist | 15 chains of 440 or 441 and one of 203, 6,813 flops, shift simulated through all |
+| core_clk skew at the registers (own clock report) | 62.5 ps (5% of the period) | 42.7 ps at SS, 28.6 ps at FF | - | 33.4 ps at SS, 25.5 ps at FF |
 | Banned cells of the kit update | none in the updated databases | - | 0 | 0 (dont_use from the first synthesis) |
 | DRC, LVS | clean | 0 violations; LVS with the SRAMs as black boxes | the same | the same |
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.7% and 99.4% | 99.7% and 99.4% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Late kit update ECO | no banned cell, at most 4% of other instances changed, nothing frozen moved | - | 2,540 banned buffers swapped in place, 115 added (budget 2,610), 0 moved, frozen 6 of 6 | no ECO: built on the update |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Late kit update ECO | no banned cell, at most 4% of other instances changed, nothing frozen moved | - | 2,762 banned instances swapped in place, 44 other instances changed (budget 2,569), 0 moved, frozen 6 of 6 | no ECO: built on the update |
 
 ## State
 
+Closed in release 1.3:
+
+- The fabric reset no longer clears data that the core is still loading:
+  the low half of a table word is copied with the request into a register
+  without reset, and a CTRL write on the edge where the reset asserts
+  leaves HOLD alone, so the reset clears HOLD and the configuration on the
+  same edge (`rtl/rdoq_ahb_slave.v`, `runs/r22_mend.rst`).
+- Every block takes e + 2 cycles with the output ready: a block is taken
+  when at most six of its ring words are still to be freed (specification
+  section 5.5), and the ring writer no longer stalls the trellis on short
+  blocks behind a full block (`runs/r22_mend.rst`, `runs/r24_ring.rst`).
+- `rdoq_s8` meets its power goal again: the recovery stage counts the slack
+  at a swapped cell's loads and takes a round back by halves, which leaves
+  3,626 fewer LVT cells than R24 (`runs/r25_release.rst`, section 1).
+- `rdoq_s8` keeps 26.4 ps of input-port hold at FF against the 20 ps of
+  `make port-hold`: its routing stage repairs the scan inputs to 15 ps
+  beyond its own margin.
+- The constraint audit of `rdoq_s8` is recorded again: each mode's session
+  takes about 100 minutes on one thread (`runs/r25_release.rst`,
+  section 2).
 Closed in release 1.2:
 
 - The stages of `rdoq_s8` time against what the next one sees
@@ -174,28 +189,14 @@ Closed in release 1.1:
 
 Still open:
 
-- The release of the RTL with the ring allowance of six. Its layouts are
-  built and checked by the own checks and recorded by the sign-off command
-  in R24 (section 4 of that record gives what passed); no release run was
-  made.
-- The constraint audit of `rdoq_s8` is slow: in R24 each mode of `rdoq`
-  took about 20 minutes, but in `rdoq_s8`'s session of `shift` the searches
-  inside each clock took about 13 minutes and the check of what the
-  exceptions cover had not ended after 30, where an own OpenROAD session on
-  the same layout and SDC runs each such search in 0.1 to 11 s
-  (`runs/r24_ring.rst`, section 5). The cause was not found, and that
-  session was stopped by hand, so the audit figures of `rdoq_s8` are still
-  not recorded.
-- The power of `rdoq_s8` at the workload is 152.57 mW in R24, over the
-  goal of 152.55 mW in `signoff/rdoq_s8.toml` (1.2's goal): the new
-  synthesis gave 317 um2 more cell area in the flow than R22's layout.
-- On the layout of R24 the worst input-port hold of `rdoq_s8` at FF is
-  14.2 ps, from `scan_in[2]` into a chain of the end-of-block cost array,
-  against the 20 ps of `make port-hold` (`signoff/pending`). The timing
-  gate misses as in R22 (survivor loop +7.1 ps at placement against 60,
-  four groups under 0 after a trial global route, `runs/r22_mend.rst`),
-  while the routed layout meets setup with +29.5 ps; the gate was not rerun
-  on R24's layout.
+- The timing gate of `rdoq_s8` misses (`make gate LEVEL=rdoq_s8` on the
+  placement of R24 and R25): the survivor loop keeps +32.5 ps at placement
+  against 60 and the worst rate path +3.7 ps, and after a trial global
+  route the survivor loop misses by 1.1 ps, while the routed layout meets
+  setup with +29.6 ps (`runs/r25_release.rst`, section 7).
+- Why the audit's searches of `rdoq_s8` take minutes each where an own
+  timing session takes seconds was not found (`runs/r24_ring.rst`,
+  section 5; `runs/r25_release.rst`, section 2).
 - The frozen outlines start at 47.62% (`rdoq`) and 47.72% (`rdoq_s8`)
   utilization on the smaller netlists of synthesis at effort high, against
   the 48% at which they were sized.
@@ -216,11 +217,10 @@ Still open:
   SRAMs' 2.578 mW are 89.8% of it and no layout change reaches them
   (`signoff/pending`). The standard cells' leakage falls 41.8%.
 - The recovery stage keeps registers and clock gates at their voltage
-  (753 SLVT scan flops and 112 SLVT clock gates in `rdoq_s8` of R24); with
-  them at LVT, two endpoints miss setup at SS by up to 1.7 ps
-  (`doc/integration.rst`, section 14). Its LVT-to-RVT rounds kept 759
-  cells only. A scan stitch that keeps each hop on one clock leaf was not
-  tried.
+  (753 SLVT scan flops and 112 SLVT clock gates in `rdoq_s8` of R25); with
+  them at LVT, setup at SS keeps +1.1 ps, under the 25 ps goal of
+  `rdoq_s8` (`doc/integration.rst`, section 14). A scan stitch that keeps
+  each hop on one clock leaf was not tried.
 - One mutant survives at eight survivors, bit 17 of the majority in the
   second carry-save stage of a rate choice (`rtl/rdoq_carry_save.v`,
   line 18). The term it drops is the AND of the level code's bits 4 and 3,
